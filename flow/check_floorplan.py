@@ -12,7 +12,8 @@ import odb
 from openroad import Design, Tech
 
 SRAM = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-UTILIZATION = 0.53
+DIE_UM = (2019.90, 1009.95)
+CORE_UM = (10.08, 11.34, 2011.20, 997.92)
 LANES = 2
 CHAINS = 8
 TOP_SIGNAL_LAYER = "Metal5"
@@ -84,11 +85,16 @@ elif damage == "outline":
 elif damage is not None:
     sys.exit(f"unknown damage {damage}")
 
-# Outline: 2:1, long edge north, 53% starting utilization
+# Outline: frozen with the RTL, 2:1 with the long edge north
 ratio = die.dx() / die.dy()
-print(f"die {um(die.dx()):.2f} x {um(die.dy()):.2f} um, ratio {ratio:.4f}")
+print(f"die {um(die.dx()):.2f} x {um(die.dy()):.2f} um, ratio {ratio:.4f}, area {um(die.dx()) * um(die.dy()):.0f} um2")
 if abs(ratio - 2.0) > 0.005:
     fail(f"die ratio {ratio:.4f}, not 2:1 with the long edge north")
+if die.xMin() != 0 or die.yMin() != 0 or round(um(die.dx()), 3) != DIE_UM[0] or round(um(die.dy()), 3) != DIE_UM[1]:
+    fail(f"die {um(die.dx()):.3f} x {um(die.dy()):.3f} um, frozen outline {DIE_UM[0]} x {DIE_UM[1]} um")
+core_um = tuple(round(um(value), 3) for value in (core.xMin(), core.yMin(), core.xMax(), core.yMax()))
+if core_um != CORE_UM:
+    fail(f"core box {core_um}, frozen {CORE_UM}")
 
 synthesized = None
 for line in open(area_report):
@@ -98,9 +104,7 @@ for line in open(area_report):
 if synthesized is None:
     sys.exit(f"no 'total' line in {area_report}")
 utilization = synthesized / (um(core.dx()) * um(core.dy()))
-print(f"starting utilization {utilization:.4f}")
-if abs(utilization - UTILIZATION) > 0.005:
-    fail(f"starting utilization {utilization:.4f}, target {UTILIZATION}")
+print(f"starting utilization {utilization:.4f} of the synthesized netlist (0.53 at the freeze)")
 
 # Macros: lane k west to east, column sums R0 above row buffers MX on one x
 by_lane = {}

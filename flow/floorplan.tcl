@@ -7,45 +7,25 @@ set dbu [$block getDbUnitsPerMicron]
 set site_width 0.48
 set row_height 3.78
 
-# Core area
-# Utilization counts the synthesized cells and the macros over the core box,
-# as initialize_floorplan does.
+# Outline
+# The die and core are frozen with the RTL at the figures that the freeze
+# synthesis gave for 53% utilization, so a later netlist change moves
+# neither. The west and south margins lie on the site and row grids (21
+# sites, 3 rows), the core is 261 rows of 4169 sites, and the die is 2:1.
+set die_width 2019.90
+set die_height 1009.95
+set west_margin 10.08
+set south_margin 11.34
+set core_width [expr {4169 * $site_width}]
+set core_height [expr {261 * $row_height}]
+set core_box [list $west_margin $south_margin \
+  [expr {$west_margin + $core_width}] [expr {$south_margin + $core_height}]]
+
 set design_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set design_area [expr {$design_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
-set utilization 0.53
-set core_area [expr {$design_area / $utilization}]
-
-# Outline
-# The margin holds only the pins and the router's turns into the core, since
-# the supply comes in on TopMetal1 straps and there is no ring. The west and
-# south margins lie on the site and row grids (21 sites, 3 rows), which also
-# puts the rows on the 0.42 um track grid. The core height is a whole number
-# of rows, and the width the whole number of sites that gives the
-# utilization. The north and east margins take up the remainder so that the
-# die is exactly 2:1.
-set west_margin 10.08
-set south_margin 11.34
-set best_rows 0
-set best_residue 1e9
-set estimate [expr {int(sqrt($core_area / 2.0) / $row_height)}]
-for {set rows [expr {$estimate - 3}]} {$rows <= $estimate + 3} {incr rows} {
-  set core_height [expr {$rows * $row_height}]
-  set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-  set residue [expr {2.0 * ($core_height + 2.0 * $south_margin) - ($core_width + 2.0 * $west_margin)}]
-  if {abs($residue) < abs($best_residue)} {
-    set best_rows $rows
-    set best_residue $residue
-  }
-}
-set core_height [expr {$best_rows * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set die_height [expr {round(($core_height + 2.0 * $south_margin - $best_residue / 4.0) * 200) / 200.0}]
-set die_width [expr {2.0 * $die_height}]
-set core_box [list $west_margin $south_margin \
-  [expr {$west_margin + $core_width}] [expr {$south_margin + $core_height}]]
 
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] -core_area $core_box
 

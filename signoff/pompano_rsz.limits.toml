@@ -2,7 +2,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Ceiling: twice the planned 31,000 placed cells
+# Twice the specification's estimate of 31,000 cells
 cells = 62000
 
 [limits]
@@ -76,3 +76,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_input_pixels_per_cycle"
 min = 2.0
+
+# Outline frozen with the RTL: 2019.90 x 1009.95 um, 53% starting utilization at two lanes
+[[goal]]
+figure = "die_area_um2"
+min = 2039000
+max = 2041000
