@@ -210,4 +210,4 @@ about 24,500 other cells at 11 um2           270,000 um2
 core at 53% utilization                      1.95 mm2, about 1,978 x 989 um
 ============================================ ==========================
 
-With the outer macros flush, a 1,978 um core leaves two inner channels of about 94 um. Scan adds about 11% of area and the tree and repairs 15 to 20%, so the placement density rises from about 40% to about 55%. The first synthesis gave more, and ``LANES`` became 2 (run record ``runs/sizing.rst``). At two lanes the synthesized netlist has 47,901 standard cells with 763,030 um2, and the four SRAMs take 283,400 um2. At 53% that gives a core of 2001.12 x 986.58 um in a die of 2019.90 x 1009.95 um. With both lanes' macros flush with the core edges, one channel of about 800 um separates the lanes.
+With the outer macros flush, a 1,978 um core leaves two inner channels of about 94 um. Scan adds about 11% of area and the tree and repairs 15 to 20%, so the placement density rises from about 40% to about 55%. The first synthesis gave more, and ``LANES`` became 2 (run record ``runs/sizing.rst``). At two lanes the synthesized netlist has 47,901 standard cells with 763,030 um2, and the four SRAMs take 283,400 um2. At 53% that gives a core of 2001.12 x 986.58 um (4,169 sites by 261 rows) in a die of 2019.90 x 1009.95 um, or 2,040,048 um2. The west and south margins are 21 sites and 3 rows, and the north and east margins take the remainder so that the die is exactly 2:1. These figures are frozen with the RTL, so the floorplan stage takes them as fixed numbers and a later netlist change moves neither the die nor the core. With both lanes' macros flush with the core edges, one channel of about 800 um separates the lanes.
