@@ -100,10 +100,74 @@ floorplan-check: $(PLACED)
 	@echo "floorplan-check: passes, and fails on every damaged copy"
 
 # Hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC
-.PHONY: views
-views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
-	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl -log $(LOGS)/views_slow.log
-	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl -log $(LOGS)/views_fast.log
+# They are written from the routed build as it stands and never remake it, because
+# any newer flow script would otherwise rerun the whole flow first.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow fast
+VIEW_MODES := func scan_shift
+
+.PHONY: views views-check views-update views-notes
+views:
+	test -f $(BUILD)/6_final.odb -a -f $(BUILD)/6_final.gds -a -f $(BUILD)/6_final_slow.spef -a -f $(BUILD)/6_final_fast.spef
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl -log $(LOGS)/views_$$corner.log > /dev/null || exit 1; \
+	done
+	for mode in $(VIEW_MODES); do \
+	  VIEW_MODE=$$mode $(OPENROAD) flow/views_sdc.tcl -log $(LOGS)/views_$$mode.log > /dev/null || exit 1; \
+	done
+	$(OPENROAD_PYTHON) -exit flow/views_lef.py $(BUILD)/6_final.odb $(BUILD)/objects/views_abstract.lef $(VIEWS)/pompano_rsz.lef > $(LOGS)/views_lef.log
+	tail -1 $(LOGS)/views_lef.log
+
+# Committed copies of the LEF and the Liberty models, which sign-off compares with a fresh build
+views-update: views
+	cp $(VIEWS)/pompano_rsz.lef $(VIEWS)/pompano_rsz_slow.lib $(VIEWS)/pompano_rsz_fast.lib views/
+
+# Figures for the integration notes, after views-check
+views-notes:
+	$(PYTHON_EXE) flow/views_notes.py --build $(BUILD) --output $(REPORTS)/integration_figures.rpt
+
+# Read-back of the views
+# Each check is then run once on a bad input and must fail: an abstract without
+# one pin, the other corner's timing, and the other corner's model.
+VIEW_TIMING = $(OPENROAD) flow/views_timing.tcl
+views-check:
+	$(PYTHON_EXE) flow/check_gds_layers.py $(VIEWS)/pompano_rsz.gds pompano_rsz > $(REPORTS)/views_gds_layers.rpt
+	$(PYTHON_EXE) flow/views_check.py --lef $(VIEWS)/pompano_rsz.lef --gds $(VIEWS)/pompano_rsz.gds \
+	  --netlist $(VIEWS)/pompano_rsz.v --top pompano_rsz > $(REPORTS)/views_check.rpt
+	$(PYTHON_EXE) flow/views_compare.py wrapper $(VIEWS)/pompano_rsz.v $(BUILD)/objects/views_wrapper.v
+	for corner in $(VIEW_CORNERS); do \
+	  for mode in $(VIEW_MODES); do \
+	    VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS)/pompano_rsz_$$mode.sdc VIEW_REPORT=$(REPORTS)/views_$${mode}_$$corner.rpt \
+	      $(VIEW_TIMING) -log $(LOGS)/views_$${mode}_$$corner.log > /dev/null || exit 1; \
+	  done; \
+	  VIEW_NO_DERATE=1 VIEW_PORTS=1 VIEW_CORNER=$$corner VIEW_SDC=$(BUILD)/objects/views_model_$$corner.sdc \
+	    VIEW_REPORT=$(REPORTS)/views_ports_block_$$corner.rpt $(VIEW_TIMING) -log $(LOGS)/views_ports_block_$$corner.log > /dev/null || exit 1; \
+	  VIEW_NO_DERATE=1 VIEW_PORTS=1 VIEW_CORNER=$$corner VIEW_SDC=$(BUILD)/objects/views_model_$$corner.sdc \
+	    VIEW_MODEL=$(VIEWS)/pompano_rsz_$$corner.lib VIEW_WRAPPER=$(BUILD)/objects/views_wrapper.v \
+	    VIEW_REPORT=$(REPORTS)/views_ports_model_$$corner.rpt $(VIEW_TIMING) -log $(LOGS)/views_ports_model_$$corner.log > /dev/null || exit 1; \
+	  $(PYTHON_EXE) flow/views_compare.py model --liberty $(VIEWS)/pompano_rsz_$$corner.lib \
+	    --block $(REPORTS)/views_ports_block_$$corner.rpt --model $(REPORTS)/views_ports_model_$$corner.rpt \
+	    > $(REPORTS)/views_model_$$corner.rpt || { cat $(REPORTS)/views_model_$$corner.rpt; exit 1; }; \
+	done
+	$(PYTHON_EXE) flow/views_compare.py slack --flow $(REPORTS)/final_timing.rpt \
+	  slow=$(REPORTS)/views_func_slow.rpt fast=$(REPORTS)/views_func_fast.rpt > $(REPORTS)/views_slack.rpt
+	cat $(REPORTS)/views_check.rpt $(REPORTS)/views_slack.rpt $(REPORTS)/views_model_slow.rpt $(REPORTS)/views_model_fast.rpt
+	@echo "views-check: passes; self-tests follow"
+	sed '/^  PIN scan_in\[0\]$$/,/^  END scan_in\[0\]$$/d' $(VIEWS)/pompano_rsz.lef > $(BUILD)/objects/views_broken.lef
+	! $(PYTHON_EXE) flow/views_check.py --lef $(BUILD)/objects/views_broken.lef --gds $(VIEWS)/pompano_rsz.gds \
+	  --netlist $(VIEWS)/pompano_rsz.v --top pompano_rsz > $(LOGS)/views_check_selftest.log
+	grep "^FAIL" $(LOGS)/views_check_selftest.log
+	! VIEW_LEF=$(BUILD)/objects/views_broken.lef VIEW_CORNER=slow VIEW_SDC=$(BUILD)/objects/views_model_slow.sdc \
+	  VIEW_MODEL=$(VIEWS)/pompano_rsz_slow.lib VIEW_WRAPPER=$(BUILD)/objects/views_wrapper.v \
+	  VIEW_REPORT=$(BUILD)/objects/views_broken.rpt $(VIEW_TIMING) -log $(LOGS)/views_lef_selftest.log > /dev/null
+	grep "^abstract" $(LOGS)/views_lef_selftest.log
+	! $(PYTHON_EXE) flow/views_compare.py slack --flow $(REPORTS)/final_timing.rpt \
+	  slow=$(REPORTS)/views_func_fast.rpt fast=$(REPORTS)/views_func_slow.rpt > $(LOGS)/views_slack_selftest.log
+	grep FAIL $(LOGS)/views_slack_selftest.log
+	! $(PYTHON_EXE) flow/views_compare.py model --liberty $(VIEWS)/pompano_rsz_fast.lib \
+	  --block $(REPORTS)/views_ports_block_slow.rpt --model $(REPORTS)/views_ports_model_fast.rpt > $(LOGS)/views_model_selftest.log
+	tail -1 $(LOGS)/views_model_selftest.log
+	@echo "views-check: fails on a missing pin, on swapped corners and on the other corner's model"
 
 # Layout picture of the routed block
 .PHONY: picture

@@ -47,3 +47,12 @@ reason = "registers are word aligned, the protection attributes are ignored, and
 [[retimed]]
 registers = ["u_axis_out.skid_word"]
 reason = "every lane word has TKEEP bit 0 set, so synthesis replaces the skid buffer's copy of it by a constant; the output register's TKEEP bit 0 then differs from the RTL only from start states that no reset leaves"
+
+# Hand-off views, committed from make views-update
+[[rebuilt]]
+committed = "views/pompano_rsz.lef"
+built = "build/pompano_rsz/views/pompano_rsz.lef"
+
+[[rebuilt]]
+committed = "views/pompano_rsz_*.lib"
+built = "build/pompano_rsz/views/pompano_rsz_*.lib"
