@@ -215,6 +215,7 @@ module pompano_rsz #(
       .fifo_pop      (fifo_pop[lane]),
       .bist_en       (lane_bist_en[lane]),
       .bist_block    (lane_bist_block[lane]),
+      .bist_wake     (bist_en),
       .bist_men      (lane_bist_men[lane]),
       .bist_wen      (lane_bist_wen[lane]),
       .bist_ren      (lane_bist_ren[lane]),

@@ -76,6 +76,9 @@ module rsz_bist_if #(
     logic [47:0] write_data;
     logic [47:0] bit_mask;
 
+    // Keep one stage per lane beside its SRAMs. Without keep, synthesis merges the
+    // lanes' identical registers into one set that drives both lanes across the die.
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         enable         <= 1'b0;
@@ -92,6 +95,7 @@ module rsz_bist_if #(
       end
     end
 
+    (* keep *)
     always_ff @(posedge clk) begin
       address    <= pin_addr;
       write_data <= pin_din;

@@ -31,6 +31,7 @@ module rsz_lane (
   // BIST, lane stage
   input  logic                 bist_en,
   input  logic                 bist_block,
+  input  logic                 bist_wake,
   input  logic [1:0]           bist_men,
   input  logic                 bist_wen,
   input  logic                 bist_ren,
@@ -92,6 +93,7 @@ module rsz_lane (
     .tensor_count  (tensor_count),
     .bist_en       (bist_en),
     .bist_block    (bist_block),
+    .bist_wake     (bist_wake),
     .lane_valid    (lane_valid),
     .lane_data     (lane_data),
     .lane_eol      (lane_eol),

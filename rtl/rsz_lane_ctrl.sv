@@ -28,6 +28,7 @@ module rsz_lane_ctrl (
 
   input  logic                 bist_en,
   input  logic                 bist_block,
+  input  logic                 bist_wake,
 
   // lane beat and settings for the units
   output logic                 lane_valid,
@@ -568,6 +569,30 @@ module rsz_lane_ctrl (
   end
 
   // Root clock gate of the lane
-  assign root_enable = front_active | token_pending | (|unit_busy) | update_pending | bist_en | bist_block;
+  // The enable is registered on the free-running clock, because an enable made
+  // under the gate misses setup against the early clock at the gate. It is set a
+  // cycle ahead by the events that can raise the condition on the next edge: a
+  // tensor start, a fabric reset (reload) and bist_en at the pins.
+  logic root_needed;
+  logic root_wake;
+
+  assign root_needed = front_active | token_pending | (|unit_busy) | bist_en | bist_block;
+  assign root_wake = tensor_start | ~fabric_rst_n | bist_wake;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      root_enable <= 1'b1;
+    end else begin
+      root_enable <= root_needed | update_pending | root_wake;
+    end
+  end
+
+  // An update request opens the gate one edge late, which no lane register
+  // uses, so only the other terms are checked.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!root_needed || root_enable);
+    end
+  end
 
 endmodule
