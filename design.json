@@ -62,16 +62,16 @@
     "plusargs": [
       "+test=workload",
       "+test=backtoback",
-      "+test=narrow",
-      "+test=extremes",
+      "+test=narrow+extremes",
       "+test=shortfall",
       "+test=update",
       "+test=resets",
       "+test=status",
       "+test=overflow",
+      "+test=cancel",
       "+test=bist",
-      "+test=backpressure",
-      "+test=axil"
+      "+test=bist_overlap",
+      "+test=backpressure+axil"
     ]
   },
   "spec": "doc/specification.rst",

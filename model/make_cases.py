@@ -478,6 +478,21 @@ def first():
     return case
 
 
+def cancel():
+    case = Case("cancel", 0, "Full-rate windows ending on the last beat of short back-to-back frames.")
+    left = normalizer(Setup(hratio=4, vratio=1, columns=16, rows=8, out_w=16, out_h=8), (1.0, 2.0, 1.0))
+    right = normalizer(Setup(hratio=4, vratio=1, crop_x=8, columns=14, rows=8, out_w=13, out_h=7,
+                             x_init=fixed(0.25), y_init=fixed(0.5), y_step=fixed(1.0)), (2.0, 1.0, 0.5))
+    for lane, setup in enumerate((left, right)):
+        case.configure(lane, setup)
+
+    for index in range(5):
+        case.frame(picture(900 + index, 64, 8))
+    for lane in range(model.LANES):
+        case.expect(lane, "SSSSS", [0] * 5)
+    return case
+
+
 PAIR_A = (
     normalizer(Setup(hratio=4, vratio=2, crop_x=8, crop_y=2, columns=20, rows=6, out_w=10, out_h=4,
                      x_init=fixed(0.5), x_step=fixed(1.9), y_step=fixed(1.5)), (1.0, 1.0, 1.0)),
@@ -519,7 +534,7 @@ def check_pair_mixtures():
         pair(f"pair mixture {choice}", setups).run()
 
 
-BUILDERS = (workload, backtoback, narrow, extremes, shortfall, update, first, pair_a, pair_b)
+BUILDERS = (workload, backtoback, narrow, extremes, shortfall, update, first, pair_a, pair_b, cancel)
 
 
 # Output

@@ -1858,6 +1858,268 @@ module pompano_rsz_tb;
     end
   endtask
 
+  // Cancel of the next tensor (design-review case C4)
+
+  // Index of the first word of an item that differs from the case's tensor, or -1
+  function automatic int first_difference(input int slot, input int lane, input int tensor, input int item);
+    int start;
+    start = u_sink.item_start[lane][item];
+    for (int i = 0; i < u_sink.item_length[lane][item] && i < expected_length(slot, lane, tensor); i++) begin
+      if (u_sink.words[lane][start + i] !== expected_word(slot, lane, tensor, i)) return i;
+    end
+    return -1;
+  endfunction
+
+  // Edge of a lane's word, counted in that lane's words, relative to the stream start
+  function automatic longint lane_word_edge(input int lane, input int index);
+    int count;
+    count = 0;
+    for (int i = 0; i < u_sink.order_total; i++) begin
+      if (u_sink.order_lane[i] == lane) begin
+        if (count == index) return u_sink.order_edge[i] - stream_start_edge;
+        count++;
+      end
+    end
+    return -1;
+  endfunction
+
+  // The DMA is stalled from a point before frame 2 starts until frame 2's first pixels are in the
+  // packers, so frame 1's tensor may overflow before or after frame 2 starts, or not at all. A
+  // tensor that lost a word still owes padding when the next tensor's first pixel arrives, so
+  // the next tensor is then missing, whether the frame start skipped it or the packer cancelled it.
+  task automatic run_cancel();
+    localparam int STALL_FIRST = -64;
+    localparam int STALL_LAST = 4;
+    localparam int STALL_END = 120;
+    longint after_start [LANES];
+    int     hits [LANES];
+    int     early [LANES];
+    int     whole [LANES];
+    int     frames;
+    longint stall_edge;
+    int     zero_word;
+    bit     zeroed;
+    bit     missing;
+    logic [31:0] status;
+    logic [31:0] tensors;
+    logic [31:0] sticky;
+
+    load_case(0, "cancel");
+    frames = frame_line.size();
+    if (!one_tensor_per_frame(0) || frames < 4) begin
+      error("case cancel must give one tensor per frame in every lane, over at least 4 frames");
+      return;
+    end
+
+    // Words of frame 1 that leave after frame 2 starts, with the DMA always ready
+    begin_pass(0, 0);
+    align_stream(0);
+    play(0, 1, 0);
+    wait_cycles(400);
+    plan_clear();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int frame = 0; frame < frames; frame++) plan_add(lane, EXPECT_EXACT, 0);
+    end
+    check_plan("cancel case without stall");
+    for (int lane = 0; lane < LANES; lane++) begin
+      hits[lane] = 0;
+      early[lane] = 0;
+      whole[lane] = 0;
+      after_start[lane] = -1;
+      for (int i = expected_length(0, lane, 1) - 1; i >= 0; i--) begin
+        if (lane_word_edge(lane, expected_start[0][lane][1] + i) >= frame_edge(2) - stream_start_edge + 8) begin
+          after_start[lane] = i;
+        end
+      end
+      if (after_start[lane] < 0) error($sformatf("lane %0d queues no word of frame 1 after frame 2 starts", lane));
+    end
+
+    for (int offset = STALL_FIRST; offset <= STALL_LAST; offset += 2) begin
+      begin_pass(0, 0);
+      align_stream(0);
+      stall_edge = frame_edge(2) + longint'(offset);
+      fork
+        play(0, 1, 0);
+        begin
+          wait_edge(stall_edge);
+          u_sink.stall = 1'b1;
+          wait_edge(frame_edge(2) + STALL_END);
+          u_sink.stall = 1'b0;
+        end
+      join
+      wait_cycles(400);
+
+      plan_clear();
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int frame = 0; frame < frames; frame++) begin
+          if (frame == 1) plan_add(lane, EXPECT_ZERO_TAIL, 0);
+          else if (frame == 2) plan_add(lane, EXPECT_ZERO_TAIL_OR_NONE, 0);
+          else plan_add(lane, EXPECT_EXACT, 0);
+        end
+      end
+      check_plan($sformatf("DMA stalled from frame 2 start %0d", offset));
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (plan_failed[lane] || u_sink.item_total[lane] < 2) continue;
+        zero_word = first_difference(0, lane, 1, 1);
+        zeroed = zero_word >= 0;
+        missing = plan_missing[lane] > 0;
+        if (zeroed != missing) begin
+          error($sformatf("stall from frame 2 start %0d: lane %0d frame 1 %s, but frame 2 is %s", offset, lane,
+                          zeroed ? "overflowed" : "is whole", missing ? "missing" : "delivered"));
+        end
+        if (!zeroed) whole[lane]++;
+        else if (zero_word >= after_start[lane]) hits[lane]++;
+        else early[lane]++;
+
+        read_status(lane, status, tensors);
+        sticky = 32'(1 << STATUS_DONE);
+        if (plan_cuts[lane] > 0) sticky[STATUS_OVERFLOW] = 1'b1;
+        if (missing) sticky[STATUS_SKIPPED] = 1'b1;
+        if ((status & STATUS_STICKY) != sticky) begin
+          error($sformatf("stall from frame 2 start %0d: lane %0d STATUS %02h, expected %02h", offset, lane,
+                          status & STATUS_STICKY, sticky));
+        end
+        if (verbose) begin
+          $display("  stall from frame 2 start %0d: lane %0d frame 1 zero from word %0d of %0d, frame 2 %s", offset,
+                   lane, zero_word, expected_length(0, lane, 1), missing ? "missing" : "delivered");
+        end
+      end
+      check_tensor_counters($sformatf("stall from frame 2 start %0d", offset));
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("lane %0d: %0d passes whole, %0d overflowed before frame 2, %0d after it (word %0d on)", lane,
+               whole[lane], early[lane], hits[lane], after_start[lane]);
+      if (hits[lane] == 0) error($sformatf("no pass overflowed lane %0d after frame 2 started", lane));
+      if (whole[lane] == 0) error($sformatf("no pass left lane %0d's frame 1 whole", lane));
+    end
+  endtask
+
+  // BIST over the tail of a tensor
+
+  // Last window beat of a lane, and the beat that completes its last pixel, as edges of frame 1
+  function automatic longint window_end_edge(input int lane);
+    logic [31:0] crop;
+    logic [31:0] ratio;
+    logic [31:0] source;
+    int          line;
+    crop = case_setting(0, lane, CROP);
+    ratio = case_setting(0, lane, RATIO);
+    source = case_setting(0, lane, SOURCE);
+    line = int'(crop[27:16]) + int'(source[27:16]) * int'(ratio[12:8]) - 1;
+    return stream_start_edge + longint'(beat_line(1, line, column_end_beat(lane, int'(source[8:0]) - 1)));
+  endfunction
+
+  // Found once per case, because output_line is slow
+  int last_pixel_line [LANES];
+
+  function automatic longint last_pixel_edge(input int lane);
+    if (last_pixel_line[lane] < 0) return -1;
+    return stream_start_edge + longint'(last_pixel_line[lane]);
+  endfunction
+
+  function automatic int find_last_pixel(input int lane);
+    logic [31:0] size;
+    longint      x;
+    int          line;
+    int          column;
+    size = case_setting(0, lane, OUTPUT);
+    x = longint'(case_setting(0, lane, X_INIT)) + longint'(size[8:0] - 1) * longint'(case_setting(0, lane, X_STEP));
+    column = int'(x >> 12) + int'(((x >> 8) & 15) != 0);
+    line = -1;
+    for (int candidate = 0; candidate < 2048; candidate++) begin
+      if (output_line(0, lane, candidate)) line = candidate;
+    end
+    if (line < 0) return -1;
+    return beat_line(1, line, column_end_beat(lane, column));
+  endfunction
+
+  // BIST raised at a number of cycles after the beat that completes the target lane's last
+  // pixel of frame 1. From TAIL_CYCLES on, that pixel's columns have passed the row-buffer read
+  // and its tail is in the vertical stages. Its tensor is then complete and must be delivered
+  // whole, with bist_overlap set while any of it is still in the lane.
+  localparam int TAIL_CYCLES = 12;
+  task automatic bist_tail_pass(input int target, input int delay);
+    longint bist_edge;
+    longint bist_end;
+    longint ends [LANES];
+    longint last_word;
+    logic [31:0] status;
+    logic [31:0] tensors;
+    bit          required;
+    bit          allowed;
+    int          address;
+
+    begin_pass(0, 0);
+    align_stream(0);
+    bist_edge = last_pixel_edge(target) + longint'(delay);
+    for (int lane = 0; lane < LANES; lane++) ends[lane] = window_end_edge(lane);
+    address = column_end_beat(target, 0) % 254;
+    bist_end = 0;
+    fork
+      play(0, 1, frame_start_line(3));
+      begin
+        wait_edge(bist_edge - 1);
+        bist_men = '0;
+        bist_en = 1'b1;
+        wait_cycles(2);
+        bist_march(address, 2);
+        bist_leave();
+        bist_end = core_edge;
+      end
+    join
+    wait_cycles(600);
+    if (bist_end + 8 >= frame_edge(2)) error("BIST of the tail pass reaches frame 2");
+
+    plan_clear();
+    for (int lane = 0; lane < LANES; lane++) begin
+      plan_add(lane, EXPECT_EXACT, 0);
+      plan_add(lane, last_pixel_edge(lane) + TAIL_CYCLES <= bist_edge ? EXPECT_EXACT : EXPECT_ZERO_TAIL, 0);
+      plan_add(lane, EXPECT_EXACT, 0);
+    end
+    check_plan($sformatf("BIST %0d cycles after lane %0d's last pixel", delay, target));
+
+    // The lane sees bist_en two edges after the pins, and a word leaves the lane before the DMA
+    // takes it. Window columns without output keep the lane busy for a while after the window ends.
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_status(lane, status, tensors);
+      last_word = (u_sink.item_total[lane] > 1) ? u_sink.item_last_edge[lane][1] : 0;
+      required = last_word > bist_edge + 4 || ends[lane] >= bist_edge;
+      allowed = last_word + 2 >= bist_edge || ends[lane] + 32 >= bist_edge;
+      if (required && !status[STATUS_BIST_OVERLAP]) begin
+        error($sformatf("BIST %0d cycles after lane %0d's last pixel: lane %0d bist_overlap not set, tensor left at %0d",
+                        delay, target, lane, last_word - bist_edge));
+      end
+      if (!allowed && status[STATUS_BIST_OVERLAP]) begin
+        error($sformatf("BIST %0d cycles after lane %0d's last pixel: lane %0d bist_overlap set, tensor left at %0d",
+                        delay, target, lane, last_word - bist_edge));
+      end
+      if (verbose) begin
+        $display("  BIST %0d after lane %0d's last pixel: lane %0d window end %0d, last word %0d, bist_overlap %0b",
+                 delay, target, lane, ends[lane] - bist_edge, last_word - bist_edge, status[STATUS_BIST_OVERLAP]);
+      end
+    end
+    check_tensor_counters($sformatf("BIST %0d cycles after lane %0d's last pixel", delay, target));
+  endtask
+
+  task automatic run_bist_overlap();
+    load_case(0, "pair_a");
+    if (!one_tensor_per_frame(0) || frame_line.size() < 3) begin
+      error("case pair_a must give one tensor per frame in every lane, over at least 3 frames");
+      return;
+    end
+    zero_tail_bytes = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) last_pixel_line[lane] = find_last_pixel(lane);
+    for (int target = 0; target < LANES; target++) begin
+      if (last_pixel_edge(target) < 0) begin
+        error($sformatf("lane %0d of pair_a has no output row", target));
+        return;
+      end
+      for (int delay = TAIL_CYCLES; delay <= TAIL_CYCLES + 10; delay++) bist_tail_pass(target, delay);
+    end
+  endtask
+
   // Random DMA ready on every case made for it
   task automatic run_backpressure();
     string names [$];
@@ -2014,64 +2276,87 @@ module pompano_rsz_tb;
     if (u_sink.total_words() != 0) error("disabled lanes made DMA words");
   endtask
 
-  // Test selection
-  initial begin
-    string test;
-    if (!$value$plusargs("test=%s", test)) test = "workload";
-    verbose = $test$plusargs("verbose");
-    $display("test %s, clk_core %0.3f ns", test, period_ns);
+  // Test selection. A plusarg of tests joined by + runs them in turn.
+  task automatic run_test(input string test);
     case (test)
       "workload": begin
-        watchdog_edges = 120_000;
+        watchdog_edges += 120_000;
         run_workload();
       end
       "backtoback": begin
-        watchdog_edges = 60_000;
+        watchdog_edges += 60_000;
         run_backtoback();
       end
       "narrow": begin
-        watchdog_edges = 30_000;
+        watchdog_edges += 30_000;
         run_case("narrow", 0);
       end
       "extremes": begin
-        watchdog_edges = 100_000;
+        watchdog_edges += 100_000;
         run_case("extremes", 0);
       end
       "shortfall": begin
-        watchdog_edges = 40_000;
+        watchdog_edges += 40_000;
         run_case("shortfall", 0);
         run_beyond_back_to_back();
       end
       "update": begin
-        watchdog_edges = 200_000;
+        watchdog_edges += 200_000;
         run_update();
       end
       "resets": begin
-        watchdog_edges = 400_000;
+        watchdog_edges += 400_000;
         run_resets();
       end
       "status": begin
-        watchdog_edges = 200_000;
+        watchdog_edges += 200_000;
         run_status();
       end
       "overflow": begin
-        watchdog_edges = 120_000;
+        watchdog_edges += 120_000;
         run_overflow();
       end
+      "cancel": begin
+        watchdog_edges += 120_000;
+        run_cancel();
+      end
       "bist": begin
-        watchdog_edges = 60_000;
+        watchdog_edges += 60_000;
         run_bist();
       end
+      "bist_overlap": begin
+        watchdog_edges += 80_000;
+        run_bist_overlap();
+      end
       "backpressure": begin
-        watchdog_edges = 120_000;
+        watchdog_edges += 120_000;
         run_backpressure();
       end
       "axil": begin
-        watchdog_edges = 60_000;
+        watchdog_edges += 60_000;
         run_axil();
       end
       default: error($sformatf("unknown test %s", test));
     endcase
+  endtask
+
+  initial begin
+    string test;
+    string part;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    verbose = $test$plusargs("verbose");
+    $display("test %s, clk_core %0.3f ns", test, period_ns);
+    watchdog_edges = 0;
+    part = "";
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == "+") begin
+        zero_tail_bytes = 1'b0;
+        run_test(part);
+        part = "";
+      end else begin
+        part = {part, test.substr(i, i)};
+      end
+    end
     finish_run();
   end
 
