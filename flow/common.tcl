@@ -29,4 +29,6 @@ if {[file extension $stage_input] eq ".odb"} {
 }
 
 # Parasitics
-source $platform/setRC.tcl
+# Layer and wire RC fitted to the sign-off extraction of a routed build. The
+# platform's values read long-net capacitance about 1.5 times low.
+source flow/rc_layers.tcl

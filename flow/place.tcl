@@ -17,7 +17,7 @@ read_db $design_dir/3_1_slices.odb
 read_sdc constraints/func.sdc
 # scan_en is left free in the flow, so that its net is buffered and shift paths are repaired too
 unset_case_analysis [get_ports scan_en]
-source $platform/setRC.tcl
+source flow/rc_layers.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Routing estimate for the placer

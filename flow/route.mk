@@ -45,3 +45,21 @@ reports-final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	  > $(REPORTS)/check_gds_layers.rpt || status=1; \
 	cat $(REPORTS)/check_gds_layers.rpt; \
 	exit $$status
+
+# Parasitic fit
+# The layer and wire RC of the estimates are fitted to the extraction of a
+# routed build. flow/rc_layers.tcl is committed, so the build does not run this.
+# The routed database is not a prerequisite, so that a fit never starts a
+# rebuild of the stages before it.
+RC_FIT_ODB ?= $(BUILD)/6_final.odb
+RC_FIT_SPEF ?= $(BUILD)/6_final_CORNER.spef
+
+.PHONY: rc-fit
+rc-fit: flow/rc_fit.tcl flow/rc_fit.py
+	mkdir -p $(BUILD)/objects
+	RC_FIT_ODB=$(RC_FIT_ODB) RC_FIT_WIRES=$(BUILD)/objects/rc_wires.tsv $(OPENROAD) flow/rc_fit.tcl -log $(LOGS)/rc_fit.log
+	$(PYTHON_EXE) flow/rc_fit.py $(BUILD)/objects/rc_wires.tsv $(subst CORNER,slow,$(RC_FIT_SPEF)) $(subst CORNER,fast,$(RC_FIT_SPEF)) \
+	  flow/rc_layers.tcl --source "$(notdir $(RC_FIT_ODB)), $(notdir $(subst CORNER,slow,$(RC_FIT_SPEF))) and $(notdir $(subst CORNER,fast,$(RC_FIT_SPEF)))" > $(REPORTS)/rc_fit.rpt
+	cat $(REPORTS)/rc_fit.rpt
+
+$(BUILD)/3_2_gpl.odb $(BUILD)/3_place.odb $(BUILD)/4_cts.odb $(BUILD)/5_1_grt.odb: flow/rc_layers.tcl
