@@ -1724,11 +1724,12 @@ module pompano_rsz_tb;
     wait_cycles(cycles - 1);
   endtask
 
-  task automatic bist_enter();
+  // The first command after this is sampled gap edges after bist_en
+  task automatic bist_enter(input int gap = 3);
     core_drive();
     bist_men = '0;
     bist_en = 1'b1;
-    wait_cycles(2);
+    wait_cycles(gap - 1);
   endtask
 
   task automatic bist_leave();
@@ -1778,6 +1779,7 @@ module pompano_rsz_tb;
     bist_core_reset();
 
     load_case(0, "pair_a");
+    bist_idle_lanes();
     zero_tail_bytes = 1'b1;
     for (int i = 0; i < 3; i++) bist_traffic_pass(100 + 187 * i);
   endtask
@@ -1810,6 +1812,40 @@ module pompano_rsz_tb;
       end
     end
     wait_cycles(8);
+  endtask
+
+  // BIST on lanes that are enabled but idle. After pair_a has drained, no tensor is in a
+  // lane and its settings were taken at the first frame start, so no update is pending and
+  // the root gates have closed. Nothing but bist_en can then open them for the SRAMs, so
+  // the first command comes at the earliest edge the interface allows.
+  task automatic bist_idle_lanes();
+    int          checked;
+    logic [31:0] status;
+    logic [31:0] tensors;
+    begin_pass(0, 0);
+    align_stream(0);
+    play(0, 1, 0);
+    drain(0);
+    check_case(0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_status(lane, status, tensors);
+      if (status[STATUS_BUSY] || status[STATUS_PENDING]) begin
+        error($sformatf("lane %0d STATUS %08h before BIST on the idle lane", lane, status));
+      end
+    end
+    wait_cycles(64);
+
+    checked = bist_checked;
+    bist_enter(2);
+    bist_march(0, 256);
+    bist_leave();
+    if (bist_checked - checked != 3 * SRAMS * 256 + 2) begin
+      error($sformatf("%0d BIST reads checked on idle lanes", bist_checked - checked));
+    end
+    if (u_sink.total_words() != total_expected_words(0)) error("BIST on idle lanes made DMA words");
+
+    // No tensor was in a lane, so bist_overlap stays clear
+    for (int lane = 0; lane < LANES; lane++) check_counters(lane, meta_sticky(0, lane));
   endtask
 
   // BIST inside the windows of frame 1
