@@ -15,7 +15,7 @@ The plan was reviewed against the statement of work before design work started, 
    * - R1
      - After reset every lane is disabled, so a root gate on "lane enabled" is shut and the lane never sees the frame start that would copy its update. A lane disabled mid-frame loses its clock with its last row in the back end, so its tensor never gets TLAST.
      - high
-     - Frame detection, settings copy and busy logic run on the ungated clock. The root gate is open while any part of a tensor is in the lane, while an update is pending and during BIST.
+     - Frame detection, settings copy and busy logic run on the ungated clock. The root gate is open while any part of a tensor is in the lane, while an update is pending and during BIST. Its enable is registered on the free-running clock and set a cycle ahead by a tensor start, a fabric reset and ``bist_en`` at the pins. An update request on an idle lane opens the gate one edge later, which no lane register needs.
      - bench runs ``update`` (first tensor after reset) and ``backtoback`` (lane disabled at a frame whose window ends on the last beat)
    * - R2
      - Three lanes at their top rate with the DMA stalled about 43 cycles overflow an 8-word FIFO, and the lost words shift TKEEP and TLAST.
@@ -25,8 +25,8 @@ The plan was reviewed against the statement of work before design work started, 
    * - R3
      - BIST with every lane disabled reads capture registers behind shut gates, and the SRAM clock may be gated off. Leaving BIST mid-line makes an access right after ``A_BIST_EN`` changes.
      - high
-     - The SRAM and capture-register gates open on the BIST enable. ``A_MEN`` and ``A_BIST_MEN`` are held low around each change of ``A_BIST_EN``. A tensor that overlaps BIST is a shortfall.
-     - bench run ``bist`` and the RTL assertions on the SRAM enables
+     - The SRAM and capture-register gates open on the BIST enable. ``A_MEN`` and ``A_BIST_MEN`` are held low around each change of ``A_BIST_EN``. A tensor that overlaps BIST is a shortfall. Its token reaches the packer with the pixel of the first SRAM read that BIST blocked, so every pixel read before BIST is delivered, and ``bist_overlap`` is set while any unit of the lane holds part of the tensor.
+     - bench runs ``bist`` and ``bist_overlap`` (BIST raised 12 to 22 cycles after a lane's last pixel, which now passes), and the RTL assertions on the SRAM enables
    * - R4
      - Four lanes at 53% give a core of about 2,160 um, narrower than four R0 macros side by side (2,386 um).
      - high

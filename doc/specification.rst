@@ -83,6 +83,8 @@ A row position is beyond when ``r_j >= R``, which shows when the window ends wit
 
 A tensor whose window is complete drains under its own settings while the front end starts the next frame, so back-to-back frames give one tensor each. A short line is the usual case of a shortfall in the middle of a frame. Take ``v = 2`` and a four-column window whose first line ends after two columns. Columns 2 and 3 of the column-sum SRAM would then keep the previous group's sums, so the tensor's input ends at that line instead, and the rest of the tensor is zero.
 
+BIST is the one shortfall that can spoil columns already in flight. From the lane's BIST stage on, ``A_MEN`` is held low as the SRAM datasheet requires (see Memories), so a column whose column-sum or row-buffer access is still due cannot be finished. The datasheet rule takes precedence over delivering every pixel whose beats have arrived, because a macro access during a change of ``A_BIST_EN`` is not allowed and the SRAMs belong to the tester while BIST is enabled. For BIST a pixel is therefore complete once the row-buffer read of its column has been made before the first access that BIST blocks. Every such pixel is delivered and the rest of the tensor is zero. That read comes at most 12 cycles after the beat that completes the pixel, counted to the edge that samples ``bist_en`` at the pins, so a BIST start 12 cycles or more after a tensor's last pixel leaves the tensor whole.
+
 Lane FIFO and DMA stalls
 ------------------------
 
@@ -103,9 +105,11 @@ Every pixel and shortfall carries the parity of its tensor, so the interpolator,
 
 At a frame start, if an update is pending (request differs from acknowledge, or the reload flag is set) and the previous tensor started at least 32 beats earlier, the pending bank is copied into the front and applied back settings and the acknowledge is set equal to the request. The copy takes place whether the frame then starts a tensor or is skipped.
 
-Shortfalls that lane control detects (short frame, short line, beyond rows, BIST) travel to the packer through a delay line one cycle longer than the longest path from the lane beat to the packer. Every pixel that was complete before the shortfall therefore reaches the packer first.
+Shortfalls that lane control detects (short frame, short line, beyond rows) travel to the packer as a token through a delay line one cycle longer than the longest path from the lane beat to the packer. Every pixel that was complete before the shortfall therefore reaches the packer first.
 
-The lane's root clock gate is open while the lane holds any part of a tensor (the front end active, a valid stage, a partial word, a non-empty FIFO, owed padding), while an update is pending and during BIST. Frame detection, the settings copy, status and the busy logic stay on the ungated clock, because the root gate must reopen at a frame start.
+The BIST token takes a shorter path, because pixels whose SRAM access BIST blocked would otherwise reach the packer ahead of it with stale read data. It is loaded on the first edge at which BIST blocks an SRAM access and leaves 10 cycles later, which is the path from a row-buffer read to the packer. It therefore reaches the packer in the same cycle as the pixel of the first blocked read, and the packer applies a token ahead of a pixel of the same cycle. Lane control raises this token when BIST reaches the lane while a tensor is in it, and when a tensor starts during BIST. A tensor is in the lane while its front end is active, while a token is pending, or while any unit holds part of it (prescaler, accumulator, row buffer, either interpolator, normalizer, packer or lane FIFO). A BIST token takes the place of a pending token that would leave later, and a pending token that leaves sooner is kept, so a second BIST start cannot hold back the first one's token. ``bist_overlap`` is set in every cycle of BIST in which a tensor is in the lane.
+
+The lane's root clock gate is open while the lane holds any part of a tensor (the front end active, a valid stage, a partial word, a non-empty FIFO, owed padding), while an update is pending and during BIST. Its enable is a register on the free-running clock, because an enable launched under the gate would miss setup against the early clock at the gate. The register is set a cycle ahead by the events that can raise the condition on the next edge, which are a tensor start, a fabric reset and ``bist_en`` at the pins. An update request on an idle lane opens the gate one edge after lane control sees it, which no lane register needs. Frame detection, the settings copy, status and the busy logic stay on the ungated clock, because the root gate must reopen at a frame start.
 
 Memories
 --------
@@ -129,7 +133,7 @@ The row-buffer SRAM (``u_row_buffer``) follows the same schedule. It is read onl
 
 The macros' input hold times are long (``A_DIN`` 1.08 ns at slow and 0.42 ns at fast, ``A_ADDR`` 0.85 and 0.34 ns), longer than a scan flop's clock-to-output (0.33 and 0.15 ns). Each SRAM's clock pin therefore hangs on the lane's tree about 0.9 ns (slow) ahead of the slice registers' leaves. That covers the input hold at both corners, lifts the read slack from about 1.3 ns to about 2.2 ns, and still leaves over 5 ns for write and address setup. Delay cells cover whatever hold is still short.
 
-In BIST, the SRAMs are clocked and their read data captured whatever the lanes do. The clock gates of the SRAMs and of the read registers open on the lane's BIST enable as well as on lane activity. ``A_MEN`` is held low while BIST is enabled and for one cycle either side of each change of ``A_BIST_EN``, and so is ``A_BIST_MEN`` around each change, as the datasheet requires.
+In BIST, the SRAMs are clocked and their read data captured whatever the lanes do. The clock gates of the SRAMs and of the read registers open on the lane's BIST enable as well as on lane activity. ``A_MEN`` is held low while BIST is enabled and for one cycle either side of each change of ``A_BIST_EN``, and so is ``A_BIST_MEN`` around each change, as the datasheet requires. A lane access that falls in that window is lost, and the tensor ends ahead of its column (see Tensors).
 
 Clocks, resets and modes
 ------------------------

@@ -59,6 +59,11 @@ module rsz_lane_ctrl (
   // adds 8, so a token that leaves 20 cycles after its beat trails every pixel.
   localparam int TOKEN_DELAY = 20;
 
+  // A row-buffer read at edge t reaches the packer in the cycle after t+10. The
+  // BIST token is loaded on the first edge whose SRAM access BIST blocks, so it
+  // meets the first spoiled pixel there and is applied ahead of it.
+  localparam int BIST_TOKEN_DELAY = 10;
+
   // A tensor start resets the count, and 31 means 32 beats or more
   localparam logic [4:0] BEATS_SETTLED = 5'd31;
 
@@ -125,13 +130,15 @@ module rsz_lane_ctrl (
   // End of the tensor's input
   logic window_end;
   logic beyond_event;
+  logic bist_active;
   logic bist_event;
   logic front_end;
   logic front_open;
 
   assign window_end = lane_valid & lane_eol & row_active & last_window_line;
   assign beyond_event = window_end & ~short_line & (rows_left != 12'd0);
-  assign bist_event = front_active & (bist_en | bist_block);
+  assign bist_active = bist_en | bist_block;
+  assign bist_event = front_active & bist_active;
   assign front_end = window_end | short_line | bist_event;
   assign front_open = front_active & ~front_end;
 
@@ -407,9 +414,29 @@ module rsz_lane_ctrl (
     end
   end
 
-  logic bist_tail;
+  // BIST over a tensor tail
+  logic bist_seen;
+  logic bist_start;
+  logic tail_busy;
+  logic bist_token;
 
-  assign bist_tail = (bist_en | bist_block) & (|unit_busy[2:0]);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_seen <= 1'b0;
+    end else begin
+      bist_seen <= bist_active;
+    end
+  end
+
+  assign bist_start = bist_active & ~bist_seen;
+  assign tail_busy = token_pending | (|unit_busy);
+  assign bist_token = bist_event | (bist_start & tail_busy);
+
+  // A pending token that leaves within the BIST delay is kept. A BIST start
+  // soon after an earlier one must not hold back the earlier BIST token.
+  logic token_early;
+
+  assign token_early = (token_timer != 5'd0) & (token_timer <= 5'(BIST_TOKEN_DELAY));
 
   // Shortfall token, at most one in flight because a pending token skips every frame start
   always_ff @(posedge clk or negedge rst_n) begin
@@ -418,9 +445,10 @@ module rsz_lane_ctrl (
       token_valid <= 1'b0;
       token_parity <= 1'b0;
     end else begin
-      // BIST blocks the SRAM reads of columns already in the pipeline, so its token skips the delay
-      if (bist_event | bist_tail) begin
-        token_timer <= 5'd1;
+      // A BIST token takes the place of a pending token that would leave later.
+      // Every pixel read before BIST still reaches the packer ahead of it.
+      if (bist_token & ~token_early) begin
+        token_timer <= 5'(BIST_TOKEN_DELAY);
         token_parity <= tensor_parity;
       end else if (short_frame_event | shortfall) begin
         token_timer <= 5'(TOKEN_DELAY - 1);
@@ -512,9 +540,6 @@ module rsz_lane_ctrl (
   events_t events;
   events_t clear_bits;
 
-  // BIST over the prescaler, accumulator or row buffer (unit_busy[2:0]) spoils
-  // columns already in flight, so it is flagged even when the window is complete.
-
   // Back-end events are registered once, because pack_done comes through the output arbiter's pop
   logic done_seen;
   logic overflow_seen;
@@ -542,7 +567,7 @@ module rsz_lane_ctrl (
     events.beyond = beyond_event | beyond_seen;
     events.overflow = overflow_seen;
     events.skipped = skip_event | cancel_seen;
-    events.bist_overlap = bist_event | bist_tail;
+    events.bist_overlap = bist_active & (front_active | tail_busy);
   end
 
   // The fabric holds a clear for two core cycles, and only its first edge clears
