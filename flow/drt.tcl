@@ -8,18 +8,11 @@ source flow/common.tcl
 detailed_route -output_drc $build/reports/drt_violations.rpt -verbose 1
 
 # Antennas after routing
-# A diode is added only where the routed wires still break the ratio, and
-# each round costs another pass of the router.
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas sg13g2_antennanp -ratio_margin 30
-  detailed_route -output_drc $build/reports/drt_violations.rpt -verbose 1
-  incr rounds
-}
+# Diodes for the nets that still break the ratio are added by the repair
+# stage on the routed layout, which routes again anyway.
 check_antennas -report_file $build/reports/drt_antennas.rpt
 
 set summary [open $build/reports/drt.rpt w]
 puts $summary "router violations [drt::detailed_route_num_drvs]"
-puts $summary "antenna rounds $rounds"
 close $summary
 write_db $build/5_2_route.odb
