@@ -71,7 +71,7 @@ The plan was reviewed against the statement of work before design work started, 
      - With ``vratio = 1`` and 4-pixel lines, a row-buffer read comes before the previous row's write-back of the same column.
      - medium
      - The vertical interpolator takes the pending row-buffer write data when the addresses match.
-     - bench run ``narrow``
+     - bench run ``narrow+extremes``
    * - C1
      - An update written on the fabric edge that is also the core edge of a frame-start copy leaves request and acknowledge equal, with the new bank never copied.
      - medium
@@ -91,7 +91,7 @@ The plan was reviewed against the statement of work before design work started, 
      - A tensor overflows after the next tensor has started, and the two compete for the lane FIFO.
      - medium
      - If a tensor owes padding when the first pixel or shortfall of the next reaches the packer, the next tensor is cancelled and flagged as skipped.
-     - open: the packer's own test covers the cancel during development, but no top-level run yet places an overflow of one tensor after the next has started
+     - bench run ``cancel`` with the model's ``cancel`` case (DMA stalls swept across the next frame start, so that each lane loses a word of one tensor after the next has started)
    * - C5
      - Synchronized reset assertion on the flops' reset pins is not a timed path, so a frame-start copy can see some settings bits cleared and others not.
      - medium

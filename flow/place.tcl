@@ -24,6 +24,22 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2-Metal5 0.05
 
+# South band
+# The placer reads a net across an SRAM as a straight wire, but Metal1 to Metal4
+# are blocked over the macro and the route goes round its end. Half-product cones
+# of both normalizers had spilled into the band under the row buffers with their
+# registers above the macro, so the band is closed to global placement. It is
+# opened again afterwards for the port buffers and the legalizer.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set south_blockages {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MX"} {
+    set box [$inst getBBox]
+    lappend south_blockages [odb::dbBlockage_create $block [$box xMin] [$core yMin] [$box xMax] [$box yMin]]
+  }
+}
+
 # Placement
 # Timing-driven placement keeps the buffers of its last virtual repair, which left
 # repair_design little to do and ended near zero slack where the plain run stayed
@@ -31,11 +47,15 @@ set_global_routing_layer_adjustment Metal2-Metal5 0.05
 set timing_driven [expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven" : ""}]
 global_placement -routability_driven {*}$timing_driven -density $::env(PLACE_DENSITY)
 
+foreach blockage $south_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+
 # Channel blockages
 # detailed_placement takes a partial blockage for a full one and moved every cell that the
 # placer had put in the channels out by up to 120 um. Once the placer has held the channels
 # to their density the blockages are made soft, so that the legalizer leaves those cells be.
-foreach blockage [[ord::get_db_block] getBlockages] {
+foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
     $blockage setSoft
   }
