@@ -9,6 +9,8 @@ if {[info exists ::env(CHECK_SPEF)]} {
   foreach corner {slow fast} {
     read_spef -corner $corner [string map [list CORNER $corner] $::env(CHECK_SPEF)]
   }
+} elseif {[info exists ::env(CHECK_PARASITICS)]} {
+  estimate_parasitics -$::env(CHECK_PARASITICS)
 } else {
   estimate_parasitics -placement
 }

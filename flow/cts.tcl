@@ -132,6 +132,52 @@ close $balance_report
 detailed_placement
 write_db $build/4_3_balance.odb
 
+# Clock fanout
+# The tree builder can leave a root buffer driving more than the kit's fanout
+# of 8 (lane 0's front clock root drove 32), so the loads of such a net are
+# split into groups of at most 8 by position, each behind a buffer at the
+# group's centre. A net that then has more than 8 groups is split again.
+set split_buffers 0
+set split_nets 1
+while {$split_nets} {
+  set split_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} {
+        lassign [$term getAvgXY] found x y
+        lappend loads [list $x $y $term]
+      }
+    }
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    incr split_nets
+    set loads [lsort -real -index 0 $loads]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set x 0.0
+      set y 0.0
+      set pins {}
+      foreach load $group {
+        lassign $load load_x load_y term
+        set x [expr {$x + $load_x / double($dbu) / [llength $group]}]
+        set y [expr {$y + $load_y / double($dbu) / [llength $group]}]
+        lappend pins [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+      }
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+        -buffer_name clock_split -net_name clock_split
+      incr split_buffers
+    }
+  }
+}
+detailed_placement
+
 # Constraints on the built tree
 # The port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
@@ -142,6 +188,47 @@ estimate_parasitics -placement
 # Hold repair runs with scan_en free, so that it also covers the shift paths
 # into the scan inputs, which the functional case analysis switches off.
 repair_timing -setup
+
+# Buffer chains
+# Setup repair can string dozens of rebuffer cells on a side path (45 on a
+# normalizer product input in one run) and then fail on it. Chains of three or
+# more are removed, and setup is repaired again without buffering.
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set driver [$input getFirstOutput]
+  if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+    continue
+  }
+  set chain [list $inst]
+  set current $inst
+  while {1} {
+    set loads {}
+    foreach term [[[$current findITerm X] getNet] getITerms] {
+      if {![$term isOutputSignal]} {
+        lappend loads [$term getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![string match rebuffer* [[lindex $loads 0] getName]]} {
+      break
+    }
+    set current [lindex $loads 0]
+    lappend chain $current
+  }
+  if {[llength $chain] >= 3} {
+    foreach member $chain {
+      lappend chained [$member getName]
+    }
+  }
+}
+utl::info FLW 831 "Removing [llength $chained] buffers in rebuffer chains."
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  repair_timing -setup -sequence "unbuffer,sizeup,swap,clone"
+}
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.04
 set_case_analysis 0 [get_ports scan_en]
@@ -157,6 +244,8 @@ puts $summary [format "setup TNS slow %.3f ns" [expr {[sta::total_negative_slack
 puts $summary [format "hold WNS fast %.3f ns" [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]]
 puts $summary [format "hold WNS slow %.3f ns" [expr {[sta::worst_slack_scene [sta::find_scene slow] min] * 1e9}]]
 puts $summary "fabric delay buffers $delay_buffers"
+puts $summary "clock split buffers $split_buffers"
+puts $summary "rebuffer chain cells removed [llength $chained]"
 close $summary
 report_clock_latency > $build/reports/cts_latency.rpt
 report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -format full_clock_expanded \

@@ -25,9 +25,10 @@ write_db $build/5_1_1_route.odb
 
 # Repair on global-route parasitics
 # Routes that go round the macros are far longer than the placement's
-# estimate, so slew and setup are repaired again, then hold at both corners
-# with scan_en free as after the tree. Each repair is legalized, and only the
-# nets that moved are routed again.
+# estimate, so slew and setup are repaired again. Each repair is legalized,
+# and only the nets that moved are routed again. Hold is left to the repair
+# stage on the extracted routed layout: at global route it legalized the
+# design over 30 times in an hour on a trial, for figures that routing changes.
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
@@ -36,9 +37,6 @@ global_route -end_incremental -congestion_report_file $build/reports/grt_congest
 
 estimate_parasitics -global_routing
 repair_timing -setup
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.04
-set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_timing.rpt

@@ -61,6 +61,23 @@ def clock_domain(net):
     return domain
 
 
+def gate_depth(net):
+    """Clock gates between a clock net and its port."""
+    depth = 0
+    while net is not None:
+        driver = driver_of(net)
+        if driver is None:
+            break
+        inst = driver.getInst()
+        if inst.getMaster().getName().startswith(CLOCK_GATES):
+            depth += 1
+            net = inst.findITerm("CLK").getNet()
+            continue
+        inputs = [t for t in inst.getITerms() if t.isInputSignal() and t.getNet() is not None]
+        net = inputs[0].getNet() if len(inputs) == 1 else None
+    return depth
+
+
 def centre(inst):
     box = inst.getBBox()
     return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
@@ -111,10 +128,30 @@ def serpentine(members, count):
     return chains
 
 
+# Chain ends
+# The first and last flop of a chain are port registers through scan_in and
+# scan_out, and port budgets count from the mean clock arrival. The tree
+# builder balances the lanes' root-gated branches only coarsely, and they came
+# out 0.6 ns either side of the mean, while the registers with at most one
+# clock gate sat within 0.2 ns of it. So each chain starts and ends on the
+# flop of that kind nearest to its serpentine end.
+def settle_ends(members):
+    near_mean = [inst for inst in members if gate_depth(inst.findITerm("CLK").getNet()) <= 1]
+    if len(near_mean) < 2:
+        return members
+    first_x, first_y = centre(members[0])
+    first = min(near_mean, key=lambda inst: abs(centre(inst)[0] - first_x) + abs(centre(inst)[1] - first_y))
+    near_mean.remove(first)
+    last_x, last_y = centre(members[-1])
+    last = min(near_mean, key=lambda inst: abs(centre(inst)[0] - last_x) + abs(centre(inst)[1] - last_y))
+    middle = [inst for inst in members if inst is not first and inst is not last]
+    return [first] + middle + [last]
+
+
 chains = []
 for domain in DOMAINS:
     for members in serpentine(flops[domain], chain_counts[domain]):
-        chains.append((domain, members))
+        chains.append((domain, settle_ends(members)))
 
 # Scan enable on every flop, from the port or its buffers
 scan_enable = block.findBTerm("scan_en").getNet()
