@@ -79,3 +79,66 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 0
      - 1,105,211 um2, 70.3%, 65,152 cells
+   * - parasitic fit (``rc_fit.rst``)
+     - b6e82a7
+     - estimates of the first pass's databases against its extraction
+     - -1.074 (was -0.391)
+     - -30.321
+     - 
+     - 
+     - 
+     - routed -0.969 ns
+   * - post-route repair trial (``eco.rst``)
+     - 332dbd6
+     - repair stage on the first pass's routed database
+     - -0.865
+     - -10.885
+     - +0.047
+     - 
+     - 0
+     - 178 cells added
+   * - normalizer placement trial (``normalizer.rst``)
+     - 818a137
+     - global route on the first pass's netlist
+     - +0.001 (before hold repair)
+     - 
+     - 
+     - 
+     - 
+     - 48 cells under the row buffers (was 779)
+   * - clock-tree trials (``clock_trees.rst``)
+     - 818a137 (the trial's split is not in it)
+     - clock tree; global route stopped on congestion
+     - -0.353
+     - -0.844
+     - +0.080
+     - 
+     - 
+     - 
+   * - integration build, placement
+     - 818a137
+     - placed and repaired
+     - 0.000
+     - 0.000
+     - -0.282 (ideal clocks)
+     - 
+     - 
+     - 60,874 cells
+   * - integration build, clock tree
+     - 818a137
+     - clock tree and repair
+     - +0.007
+     - 0.000
+     - +0.040
+     - 
+     - 
+     - 1,113 hold buffers
+   * - integration build, global route
+     - 818a137
+     - global route, repair, antennas
+     - -0.033
+     - -0.103
+     - -0.209 (no hold repair)
+     - 0
+     - 
+     - 

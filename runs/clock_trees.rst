@@ -50,3 +50,8 @@ The third trial is not ready. Its global-route stage stopped after 53 minutes wi
 Setup at the tree is worse than the first pass by 0.125 ns. The worst path runs from ``gen_lane[0].u_lane.u_ctrl.token_parity_reg`` to the lane 0 pack entry gates. A split buffer next to that launch flop adds 0.21 ns, and the capturing gate hangs on lane 0's early root branch.
 
 The split cut ``front_clk``'s root from 32 to 11 loads. The 32 leaf buffers span more than 60 um, so they formed 11 groups, and the split does not yet regroup when more than 8 groups result. The BIST pin registers in the south band each got a split buffer. That moved them from +0.30 to +0.575 ns after the mean at slow, past the 0.5 ns limit. The R5 lead and the SRAM input hold check (``flow/check_sram_hold.tcl``) were not run on the third trial's database. The clock slew was checked at slow and fast only, with global-route estimates, and not at typical with extraction.
+
+What was taken
+--------------
+
+The chain-end order and the stricter ``check_clocks.tcl`` were taken. The split of far clock sinks was not, because of the setup and port-skew losses above. In its place the tree stage splits only nets over a fanout of 8, into groups of 8 by position. On the clean build of commit 818a137 that took 14 buffers, and no clock net was left over a fanout of 8 at global route. The global-route estimate there still gave 359 ps of clock slew at slow on 42 pins, on leaf nets of the lanes' settings registers that span up to 250 um, so the slew target rests on the routed figures of that build.
