@@ -12,6 +12,20 @@ write_db $build/5_3_fill.odb
 
 check_antennas -report_file $build/reports/final_antennas.rpt
 
+# Unique names
+# insert_buffer gives a buffer and its new net the same name when both take
+# one prefix (the tree stage's clock_split), and a Verilog reader refuses a
+# cell and a net of one name, so such a net is renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+utl::info FLW 841 "Renamed $renamed nets that shared an instance's name."
+
 # Views
 # They are written before extraction, which drops the router's patches.
 write_db $build/6_final.odb
