@@ -1,5 +1,5 @@
 # Fill, final views and timing on extracted parasitics
-set stage_input build/pompano_rsz/5_3_eco.odb
+set stage_input build/pompano_rsz/5_4_eco.odb
 source flow/common.tcl
 
 # Fill

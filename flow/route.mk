@@ -3,7 +3,7 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 PYTHON_EXE ?= python3
 SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
 
-.PHONY: cts route eco final reports-final
+.PHONY: cts route eco eco2 final reports-final
 
 # Clock trees and post-tree repair
 cts: $(BUILD)/4_cts.odb
@@ -27,10 +27,16 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl flow/common.tcl constr
 	mkdir -p $(BUILD)/objects
 	$(OPENROAD) flow/eco.tcl -log $(LOGS)/5_3_eco.log
 
+# Second repair pass, by hand on the misses that the first left
+eco2: $(BUILD)/5_4_eco.odb
+
+$(BUILD)/5_4_eco.odb: $(BUILD)/5_3_eco.odb flow/eco2.tcl flow/common.tcl constraints/func.sdc
+	$(OPENROAD) flow/eco2.tcl -log $(LOGS)/5_4_eco.log
+
 # Fill, final views and GDS
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/5_3_eco.odb flow/final.tcl flow/common.tcl
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/5_4_eco.odb flow/final.tcl flow/common.tcl
 	$(OPENROAD) flow/final.tcl -log $(LOGS)/6_final.log
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
