@@ -182,7 +182,7 @@ foreach register $heavy_registers {
 # o21ai has no stronger variant, so a buffer next to _59981_ takes over the
 # long wire to _59982_ and its antenna diode.
 set driver [pin_location _59981_/Y]
-insert_cell eco2_slew_buffer sg13g2_buf_4 eco2_slew_net {_59981_/Y} \
+insert_cell eco2_slew_buffer sg13g2_buf_4 eco2_slew_net {_59982_/B1 ANTENNA_3/A} \
   [expr {[lindex $driver 0] + 5}] [lindex $driver 1]
 
 # Hold guards
