@@ -1,35 +1,81 @@
 Pompano-RSZ integration notes
 =============================
 
-Pompano-RSZ is delivered as a flat hard macro of about 2020 x 1010 um in IHP SG13G2. This page is for the chip team that places it, feeds its clocks and supplies, and connects the video channel, the register bus and the test controller. The ports and registers are in the interface document, and the design itself in the specification.
+Pompano-RSZ is delivered as a flat hard macro of 2019.90 x 1009.95 um in IHP SG13G2. This page is for the chip team that places it, feeds its clocks and supplies, and connects the video channel, the register bus and the test controller. The ports and registers are in the interface document, and the design itself in the specification. Every figure below comes from the release build (clean build of commit b8c0301, record ``runs/release.rst``) unless another run is named.
 
 Placement and pins
 ------------------
 
-The macro is placed with its long edge north, unrotated, because both streams leave the north edge in the neighbours' pin order: the ISP stream in the western half (``s_axis_tdata[0]`` westmost) and the DMA stream in the eastern half (``m_axis_tdata[0]`` westmost). The register bus, clocks, resets and scan ports are on the west edge, with the clocks near its middle, and the SRAM BIST ports on the south edge. Signal pins are on Metal2 (north and south) and Metal3 (west).
+The macro is placed with its long edge north, unrotated, because both streams leave the north edge in the neighbours' pin order. The east edge has no pins.
 
-Signals use Metal1 to Metal5 inside the block. TopMetal1 carries the block's grid and its VDD and VSS pins as vertical straps. TopMetal2 is not used by the block and is free for the chip. Where the chip runs TopMetal2 lines wider than 5 um side by side for more than 50 um, in straps and rings too, they must keep 5 um apart (the kit's rule TM2.bR).
+=========== ======= ======= ============================= =============================================================
+edge        layer   pins    span                          order
+=========== ======= ======= ============================= =============================================================
+north       Metal2  52      x 19.7 to 1000.3 um           ISP stream, west to east: ``s_axis_tdata[0]`` first, then ``tuser``, ``tlast``, ``tvalid``, ``tready``
+north       Metal2  77      x 1016.5 to 2004.7 um         DMA stream, west to east: ``m_axis_tdata[0]`` first, then ``tkeep``, ``tlast``, ``tdest``, ``tvalid``, ``tready``
+west        Metal3  112     y 996.7 down to 732.3 um      AXI4-Lite, north to south: write address, write data, write response, read address, read data
+west        Metal3  4       y 512.5 down to 497.4 um      ``rst_fabric_n``, ``clk_fabric``, ``clk_core``, ``rst_core_n``
+west        Metal3  18      y 485.2 down to 21.0 um       ``scan_en``, ``scan_mode``, then ``scan_in[k]`` and ``scan_out[k]`` in pairs
+south       Metal2  162     x 16.3 to 2005.0 um           BIST, west to east: ``bist_en``, ``men``, ``wen``, ``ren``, ``addr``, ``din``, ``bm``, ``sel``, ``dout``
+=========== ======= ======= ============================= =============================================================
+
+The LEF abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole outline, so the chip routes over the block only on TopMetal2. No halo is needed for the block's own sake. The chip should keep its standard cells about 5 um clear of the north, west and south edges, so that its router can reach the Metal2 and Metal3 pins. Where the chip runs TopMetal2 lines wider than 5 um side by side for more than 50 um, in straps and rings too, they must keep 5 um apart (the kit's rule TM2.bR).
 
 Supplies
 --------
 
-VDD and VSS are reached on the TopMetal1 straps, which run the full height of the block at a 100.8 um pitch for each net. The chip grid should drop onto every strap. The static drop limit of 3% of the supply is shared between the chip grid and the block, since the drops add, so the chip's budget at the block pins is 3% less the block's own figure in the README.
+VDD and VSS are reached on TopMetal1 straps, 20 for each net, 2.20 um wide, running the full height of the block at a 100.8 um pitch for each net. The chip grid should drop onto every strap. The static drop limit of 3% of the supply is shared between the chip grid and the block. The block's own drop on the workload is 0.13% on VDD and 0.12% on VSS (1.55 and 1.47 mV) with every strap fed, which leaves the chip 2.87% of the supply at the block's pins. The block takes 35.1 mW on the workload run at the typical corner.
 
 Clocks and resets
 -----------------
 
-``clk_core`` (133 MHz) and ``clk_fabric`` (66.5 MHz) must come from one source, with the fabric's rising edges on every other core rising edge at the pins. Paths between them are timed as synchronous, and the block's trees are balanced to each other inside the block. The Liberty models give the insertion delay of each clock, and the chip tree must deliver both clocks with the same latency to the two pins, within the skew the chip's own timing allows.
+``clk_core`` (133 MHz) and ``clk_fabric`` (66.5 MHz) must come from one source, with the fabric's rising edges on every other core rising edge at the pins. Paths between them are timed as synchronous, so the chip tree must deliver both clocks with the same latency to the two pins, within the skew the chip's own timing allows. Inside the block the mean arrival of the fabric registers is balanced to that of the core registers that exchange settings with them (gap -0.165 ns at slow and -0.017 ns at fast).
+
+Insertion delay from each clock pin to its registers, from the extracted block timing:
+
+=========== ======= ================= =================
+clock       corner  earliest register  latest register
+=========== ======= ================= =================
+clk_core    slow    1.760 ns          3.749 ns
+clk_core    fast    0.743 ns          1.703 ns
+clk_fabric  slow    3.194 ns          4.299 ns
+clk_fabric  fast    1.331 ns          2.007 ns
+=========== ======= ================= =================
+
+The SRAM clocks lead the registers at the macros' pins by 0.85 to 1.14 ns at slow and 0.38 to 0.52 ns at fast, which covers the macros' input hold.
 
 Both resets are asynchronous at the pins and synchronized inside. Both clocks must run while either reset is low, and the minimum lengths are 4 cycles of the reset's own clock (interface document, section Resets).
+
+Port budgets
+------------
+
+The block was closed to these budgets, counted from the mean clock arrival of its registers, at 7.5 ns (``clk_core``) and 15 ns (``clk_fabric``) with 0.23 ns of uncertainty and 5% derates.
+
+=============================== =============================== =======================================================
+ports                           external delay, max (min 0)     logic inside the block
+=============================== =============================== =======================================================
+ISP stream inputs               3.4 ns input                    straight to registers
+``s_axis_tready``               3.4 ns output                   from a register
+DMA stream outputs              3.8 ns output                   from registers
+``m_axis_tready``               3.8 ns input                    the output register and its skid buffer only
+AXI4-Lite inputs and outputs    6.0 ns of 15 ns                 address decode into registers
+BIST inputs and ``bist_dout``   3.0 ns                          registers (``bist_en`` also wakes each lane's root gate)
+scan ports and controls         3.0 ns (6.0 ns on chains 6, 7)  chain ends are registers
+=============================== =============================== =======================================================
 
 Timing views
 ------------
 
-``make views`` writes the hand-off set into ``build/pompano_rsz/views/``: the GDS, the LEF abstract, one Liberty model each for the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, the netlist, the SPEF of both corners and the functional SDC. Each Liberty model is written in a session with only its own corner loaded, and without the SDC's driving cell, which would otherwise be counted into every arc. The port budgets that the block was closed to are in the specification, section Budgets, and in ``constraints/func.sdc``.
+``make views`` writes the hand-off set into ``build/pompano_rsz/views/``: the GDS, the LEF abstract, one Liberty model each for the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, the netlist, the SPEF of both corners, and the SDC of ``func`` and ``scan_shift`` with propagated clocks. The LEF and both models are also committed in ``views/``. Each model is written in a session with only its own corner loaded, and without the SDC's driving cell. Note that OpenROAD's model writer leaves out the SDC's 5% derates. Without derates the models agree with the block's own port timing within 0.3 ps (``make views-check``), but with them the block's setup and hold at the ports were 184 to 269 ps worse than the models in a run at the slow corner (``runs/views.rst``). The chip must either derate the models itself or keep that margin at the block's ports.
 
 Test
 ----
 
-In scan shift mode ``scan_en`` and ``scan_mode`` are high, both clock ports carry the 25 MHz shift clock in phase, and both resets are held high. There are eight chains. Chains 0 to 5 hold the ``clk_core`` flops and chains 6 and 7 the ``clk_fabric`` flops, and the longest holds about 1,088 flops. The chain report of the layout (``build/pompano_rsz/reports/scan_chains.txt``) gives each chain's length and its first and last flop.
+In scan shift mode ``scan_en`` and ``scan_mode`` are high, both clock ports carry the 25 MHz shift clock in phase, and both resets are held high. There are eight chains. Chains 0 to 5 hold the ``clk_core`` flops (1,107 or 1,108 each) and chains 6 and 7 the ``clk_fabric`` flops (634 each). Each chain starts and ends on a register close to the mean clock arrival.
 
 The SRAM BIST ports are synchronous to ``clk_core`` and work with every lane disabled. The tester raises ``bist_en`` with every ``bist_men`` low, waits two cycles, and keeps every ``bist_men`` low for two cycles before it lowers ``bist_en`` again. Read data appears with a fixed latency of four cycles (interface document, section BIST).
+
+Open items
+----------
+
+The block is not signed off. Three clock items stand open, each in ``signoff/pending``. Port-register skew at slow is 0.569 ns on ``clk_core`` (the ISP input registers) and 0.560 ns on ``clk_fabric`` (lane 0's pending banks), against 0.5 ns; at typical and fast both are within it. Clock slew at typical is 287 ps against 150 ps on 29 clock pins of lane 0's settings and accumulator registers, whose leaf nets span up to 250 um. The chip's own timing at the block's ports should allow for the port-register skew until a later release closes it.

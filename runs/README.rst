@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Slack is at the slow corner (setup) and the fast corner (hold), with the flow's own parasitics up to global route and extracted ones after it. Overflow is the global route's total, DRC the detailed router's count, and area the standard-cell area with the placement utilization over the core.
+Each row is one run of the flow that decided something. CI (``.ci/run`` on a clean checkout of 6fb2a16, with an empty HOME) took 8 min 14 s. Slack is at the slow corner (setup) and the fast corner (hold), with the flow's own parasitics up to global route and extracted ones after it. Overflow is the global route's total, DRC the detailed router's count, and area the standard-cell area with the placement utilization over the core.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +142,30 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 
      - 
+   * - second repair pass trial (``eco2.rst``)
+     - 43d1fd5
+     - second repair pass on the release build's first-pass database
+     - +0.120
+     - 0.000
+     - +0.018
+     - 
+     - 0
+     - 4 cells added, 16 resized
+   * - release build, run A (``release.rst``)
+     - 81cb5d5
+     - first repair pass, fill, GDS, whole sign-off (OPEN)
+     - -0.208
+     - -0.208
+     - +0.017
+     - 0
+     - 0
+     - 47,900 synthesized cells, 1.40 mm2, 71%
+   * - release build, run E (``release.rst``)
+     - b8c0301
+     - second repair pass, fill, GDS, whole sign-off (OPEN)
+     - +0.132
+     - 0.000
+     - +0.018
+     - 0
+     - 0
+     - 47,900 synthesized cells, 1.40 mm2, 71%

@@ -1,0 +1,53 @@
+Pompano-RSZ release notes
+=========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the hard macro built from commit b8c0301 (RTL of commit 354c039, two lanes, four SRAMs, 2019.90 x 1009.95 um in IHP SG13G2). It comes from the release build recorded in ``runs/release.rst``, a ``make signoff`` that started from a clean checkout of 818a137 and was carried forward in the same checkout through four commits that left every earlier stage's inputs unchanged. The commit that carries these notes changes only documents and records after b8c0301.
+
+**Release 1.0 is not signed off.** Its whole sign-off run gave SIGNOFF OPEN: 29 checks passed, among them setup (+0.133 ns at slow), hold (+0.018 ns at fast), slew, capacitance and fanout, DRC, LVS, equivalence, gate-level simulation, crossings, power and IR drop, and the only open check is the clock check, with the three items below. It is therefore not signed off, and ``signoff run --release`` was not run on it.
+
+Open items
+----------
+
+Each open item stands in ``signoff/pending`` with its figure and cause.
+
+==================================== ===================== ===================================================================
+item                                 figure                cause
+==================================== ===================== ===================================================================
+port-register skew, ``clk_core``     0.569 ns at slow      the ISP input registers (``u_axis_in.beat_data``) hang on a late
+                                     (limit 0.5 ns)        leaf of the register tree, 0.57 ns after the mean
+port-register skew, ``clk_fabric``   0.560 ns at slow      lane 0's pending banks, which the register bus writes, sit on the
+                                     (limit 0.5 ns)        far leaves of the fabric tree
+clock slew at typical                287 ps on 29 pins     leaf nets of lane 0's settings and accumulator registers span up
+                                     (limit 150 ps)        to 250 um
+==================================== ===================== ===================================================================
+
+Port-register skew has had three attempts so far, each with its own cause: the first tree (0.670 ns on scan-chain end flops), a trial split of far clock sinks (0.575 ns on the BIST pin registers, not taken) and the chain-end order of this release (the chain ends now sit near the mean, and the misses moved to the registers above). Clock slew has had two: the first pass's miss on the merged BIST stage was removed in the RTL, and the far-sink split trial met it (92 ps at slow on global-route estimates) at a cost in setup and port skew. The next work is a tree stage that builds the port registers' and the settings registers' leaves as small clusters near their own gate or root, judged at the tree with the routed figures of this release as the reference.
+
+Hand-off set
+------------
+
+``make views`` writes the set into ``build/pompano_rsz/views/`` from the final database:
+
+================================ ===============================================================
+file                             contents
+================================ ===============================================================
+``pompano_rsz.gds``              layout, no TopMetal2 shape and nothing outside the die
+``pompano_rsz.lef``              abstract with pins, supply straps, obstructions and antenna areas
+``pompano_rsz_slow.lib``         timing model at 1.08 V, 125 C (no derates, see the integration notes)
+``pompano_rsz_fast.lib``         timing model at 1.32 V, -40 C
+``pompano_rsz.v``                final netlist
+``pompano_rsz_slow.spef``        parasitics at the slow corner
+``pompano_rsz_fast.spef``        parasitics at the fast corner
+``pompano_rsz_func.sdc``         functional constraints with propagated clocks
+``pompano_rsz_scan_shift.sdc``   scan shift constraints with propagated clocks
+================================ ===============================================================
+
+The LEF and both Liberty models are also committed in ``views/``, and sign-off's rebuilt check compares them with the ones just built. ``make views-check`` reads every view back: the LEF pins equal the GDS labels and the netlist ports, the netlist with its SPEF and SDC reproduces the flow's slack, and the models agree with the block's port timing. The integration notes give the figures that the chip team needs.
+
+Rebuilding
+----------
+
+With the tools named in the README, ``make signoff`` in a clean checkout of this release rebuilds every database from the committed files, runs the sign-off command with ``--record``, and runs the project's own checks and the views' read-back. The release build took 72 minutes to the first repair pass, 22 minutes for the second pass, and 34 minutes from the final stage through sign-off and the project's checks, on this machine at 4 threads a tool and 8 cores for the sign-off command.

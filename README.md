@@ -4,36 +4,42 @@ Pompano-RSZ is a multi-ROI crop-and-resize engine for an industrial smart-camera
 
 ![Routed layout](doc/layout.png)
 
-**Status: not signed off.** The design is routed to GDS and every check of the sign-off command has run on that layout, in parts (a single whole run was still running when this session ended); timing, clock and electrical checks still miss and stand in `signoff/pending`. The RTL is frozen at commit f7381d9: a later RTL change needs a reason from a report, a review or a failing test, stated in its commit. The figures below come from the clean build of commit 408b61b (`runs/first_pass.rst`), whose RTL and flow are those of this commit, and from the landing checks of this commit.
+**Status: not signed off.** Release 1.0 (`doc/release_notes.rst`) is the release build of commit b8c0301, started clean at 818a137 and carried forward in the same checkout through four commits that left every earlier stage's inputs unchanged (`runs/release.rst`). Its one whole `make signoff` run gave **SIGNOFF OPEN**: every check of the sign-off command passed except the clock checks, whose three misses stand in `signoff/pending` (port-register skew at slow on both clocks, and clock slew at typical). The project's own checks passed apart from `check_clocks.tcl`, which fails on the same clock misses. The RTL is frozen at commit f7381d9, and every later RTL change names its reason in its commit.
 
 ## Targets and results
 
+Figures are from the release build of b8c0301 and its sign-off run, unless the row names another run.
+
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, setup at slow (1.08 V, 125 C) | 7.5 ns, slack at least 0 | **-0.969 ns**, 33 endpoints (open) | sign-off timing, 408b61b |
-| hold at fast (1.32 V, -40 C) | slack at least 0 | **-0.076 ns**, 18 endpoints (open) | sign-off timing, 408b61b |
-| fabric clock | 15 ns | met, worst fabric path +0.13 ns at slow | flow report, 408b61b |
-| scan shift | 40 ns, both modes timed | setup +15.1 ns, hold as in func | sign-off timing, 408b61b |
-| uncertainty, OCV | 0.23 / 0.05 ns, 5% derates | in the constraints, sdc check passes | sign-off timing, 408b61b |
-| port budgets | ISP 3.4, DMA 3.8, AXI4-Lite 6.0, BIST 3.0 ns | in the constraints at the mean clock arrival, met | sign-off timing, 408b61b |
-| port-register skew | 0.5 ns (with macros) | **0.670 ns** on 7 scan-chain end flops (open) | sign-off clocks, 408b61b |
-| clock slew at typical | 150 ps | **257 ps** on 8 BIST-stage flops (open) | sign-off clocks, 408b61b |
-| clk_fabric balance (R6) | within 0.3 ns | -0.212 ns slow, -0.034 ns fast | `check_clocks.tcl`, 408b61b |
-| SRAM clock lead (R5) | about 0.9 ns at slow | 0.78 to 1.10 ns, no SRAM input hold miss | `check_clocks.tcl`, `check_sram_hold.tcl`, 408b61b |
-| outline | 2:1, long edge north, 53% | 2019.90 x 1009.95 um, 53.0% | floorplan report, 408b61b |
-| placed cells | about 31,000 planned | 65,152 at two lanes (`runs/sizing.rst`) | sign-off placement, 408b61b |
-| routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | no net above Metal5, no TopMetal2 shape | sign-off routing, `check_gds_layers.py`, 408b61b |
-| static IR drop | 3% per rail | 0.20% VDD, 0.12% VSS | sign-off ir, 408b61b |
-| slice placement | within 8 um after routing | 1,140 registers, worst 4.98 um | `slice_report.py`, 408b61b |
-| throughput | 2 pixels a cycle | 2.0 (`FIGURE input_pixels_per_cycle`) | bench workload |
-| lane rate | at most one pixel per two cycles | held in the workload run | bench workload |
-| power | (recorded) | 32.9 mW on the workload, typical corner | sign-off power, 408b61b |
-| bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass, pass, 26 of 30 and 19 of 20 | landing checks |
-| gate-level simulation | every run, synthesized and final | pass, three random starts and all ones | sign-off gatesim, 408b61b |
-| equivalence | final to synthesized, and to the RTL | pass | sign-off equiv and rtl, 408b61b |
-| DRC and LVS | kit decks, no waiver | DRC clean (main and extra rules), LVS clean | sign-off drc and lvs, 408b61b |
+| core clock, setup at slow (1.08 V, 125 C) | 7.5 ns, slack at least 0 | +0.133 ns, met at every corner | sign-off slack |
+| hold at fast (1.32 V, -40 C) and every corner | slack at least 0 | +0.018 ns at fast, met at every corner | sign-off slack |
+| fabric clock | 15 ns | met at every corner | sign-off slack |
+| scan shift | 40 ns, both modes timed | met | sign-off slack |
+| uncertainty, OCV | 0.23 / 0.05 ns, 5% derates | in the constraints, sdc check passes | sign-off sdc |
+| port budgets | ISP 3.4, DMA 3.8, AXI4-Lite 6.0, BIST 3.0 ns | in the constraints at the mean clock arrival, met | sign-off slack |
+| port-register skew | 0.5 ns | **0.569 ns** clk_core, **0.560 ns** clk_fabric at slow (open); 0.40 and 0.48 ns at typical, 0.33 and 0.42 ns at fast | sign-off clocks |
+| clock slew at typical | 150 ps | **287 ps** on 29 clock pins of lane 0's settings and accumulator registers (open) | sign-off clocks |
+| slew, capacitance, fanout | kit limits, fanout 8 | met | sign-off electrical |
+| clk_fabric balance (R6) | within 0.3 ns | -0.165 ns slow, -0.017 ns fast | `check_clocks.tcl` |
+| SRAM clock lead (R5) | about 0.9 ns at slow | 0.85 to 1.14 ns, no SRAM input hold miss | `check_clocks.tcl`, `check_sram_hold.tcl` |
+| outline | frozen 2019.90 x 1009.95 um (goal 2,039,000 to 2,041,000 um2) | 2,040,048 um2, 2:1, long edge north | sign-off goals, floorplan check |
+| placed cells | about 31,000 planned; the synthesized netlist within 93,000 | 47,900 synthesized cells (buffers and ties aside); design area 1.40 mm2, 71% of the core | sign-off size, final log |
+| routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | no net above Metal5, no TopMetal2 shape | sign-off routing, `check_gds_layers.py` |
+| static IR drop | 3% per rail | 0.13% VDD, 0.12% VSS | sign-off ir |
+| slice placement | within 8 um after routing | 1,140 registers, worst 4.98 um | `slice_report.py` |
+| throughput | 2 pixels a cycle | 2.0 | sign-off goals (bench workload) |
+| power | (recorded) | 35.1 mW on the workload, typical corner | sign-off power |
+| bench, coverage, mutants | pass, 90%, 85% and 70% | 16 of 16 items; lines 99.56%, branches 98.3%; 26 of 30 and 19 of 20 | sign-off bench, coverage, mutants |
+| gate-level simulation | every run, synthesized and final | pass | sign-off gatesim |
+| equivalence | final to synthesized, and to the RTL | pass | sign-off equiv and rtl |
+| clock-domain crossings | every crossing synchronized | pass | sign-off crossings |
+| DRC and LVS | kit decks, no waiver | DRC clean (862 rules), LVS clean | sign-off drc and lvs |
+| scan | every chain shifts | 8 chains (1,107 to 1,108 and 634 flops) | `make scan-shift` |
+| reset | no control output unknown after reset | pass | `make xprop` |
+| hand-off views | read back by their consumers | pass, models within 0.3 ps of the block without derates | `make views-check`, sign-off rebuilt |
 
-Open items and their causes are in `signoff/pending` and `runs/first_pass.rst`. The next work is the ECO stage on the routed database. The timing figures rest on the kit's Liberty models of the SRAMs at each corner.
+Open items and their causes are in `signoff/pending`, `runs/release.rst` and `doc/release_notes.rst`. The timing figures rest on the kit's Liberty models of the SRAMs at each corner.
 
 ## Documents
 
@@ -42,7 +48,8 @@ Open items and their causes are in `signoff/pending` and `runs/first_pass.rst`. 
 | `doc/specification.rst` | the plan: data flow, arithmetic, tensors, memories, clocks and resets, floorplan, budgets |
 | `doc/interface.rst` | ports, registers, ordering rules, resets and BIST, enough to verify from |
 | `doc/design_review.rst` | the review findings, their fixes and the tests or runs that cover them |
-| `doc/integration.rst` | placement, supplies, clocks, views and test for the chip team |
+| `doc/integration.rst` | placement, supplies, clocks, budgets, views and test for the chip team |
+| `doc/release_notes.rst` | release 1.0: its commit, its sign-off state and the hand-off set |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tb/README.rst` | what each testbench run checks |
 
@@ -55,9 +62,10 @@ The build needs the machine's installed tools: Yosys (with `read_slang`), OpenRO
 | command | what it does |
 |---|---|
 | `make test` | the landing checks that `.ci/run` calls: model tests and case check, four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its gate, `signoff run --early` on the placed database, and the floorplan and scan check |
-| `make final` | every stage from synthesis to the routed database and GDS in `build/pompano_rsz/` |
+| `make final` | every stage from synthesis to the routed database and GDS in `build/pompano_rsz/`, with both repair passes on the routed layout |
 | `make views` | the hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC |
-| `make signoff` | a clean rebuild to GDS, the whole sign-off run and the project's own checks on the layout |
+| `make signoff` | a clean rebuild to GDS, the whole sign-off run with `--record` (which rewrites `runs/signoff.csv`), and the project's own checks and the views' read-back on the layout |
+| `make views-check` | the read-back of the hand-off views |
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from the committed files.
