@@ -230,10 +230,91 @@ for target in placements:
     # still move them. dont_touch would also stop the tree builder from reaching CLK.
     target.inst.setPlacementStatus("FIRM")
 
+# BIST lane enables
+# Left to the placer, each lane's BIST enable sits by the pin stage that feeds its D, and its
+# paths to A_MEN cross the die twice. It is held at the mean of the SRAM pins that it drives.
+occupied = {}
+for target in placements:
+    x, _ = locations[target.inst.getName()]
+    occupied.setdefault(target.y, []).append((x, x + target.inst.getMaster().getWidth()))
+
+
+def driven_macro_pins(inst):
+    pins = []
+    seen = set()
+    frontier = [inst.findITerm("Q").getNet()]
+    while frontier:
+        following = []
+        for net in frontier:
+            if net is None or net.getId() in seen:
+                continue
+            seen.add(net.getId())
+            for iterm in net.getITerms():
+                sink = iterm.getInst()
+                if not iterm.isInputSignal() or sink == inst:
+                    continue
+                if sink.getMaster().isBlock():
+                    pins.append(iterm)
+                elif sink.findITerm("CLK") is None and sink.findITerm("GATE") is None:
+                    following.extend(term.getNet() for term in sink.getITerms() if term.isOutputSignal())
+        frontier = following
+    return pins
+
+
+def free_spot(width, x_target, y_low, y_high, y_target):
+    best = None
+    for y, row_list in rows.items():
+        if y < y_low or y + row_height > y_high:
+            continue
+        for row in row_list:
+            box = row.getBBox()
+            sites = range(box.xMin(), box.xMax() - width + 1, site_width)
+            for x in sorted(sites, key=lambda site: abs(site + width // 2 - x_target)):
+                if all(x + width <= low or x >= high for low, high in occupied.get(y, [])):
+                    cost = abs(x + width // 2 - x_target) + abs(y + row_height // 2 - y_target)
+                    if best is None or cost < best[0]:
+                        best = (cost, x, y, row)
+                    break
+    return best
+
+
+held = []
+enables = {}
+for inst in block.getInsts():
+    match = re.match(r"^u_bist_if\.gen_lane\[(?P<lane>\d+)\]\.enable_reg$", plain(inst.getName()))
+    if match:
+        enables[int(match.group("lane"))] = inst
+if sorted(enables) != lanes:
+    fail(f"BIST lane enables for lanes {sorted(enables)}, SRAMs for lanes {lanes}")
+
+for lane in lanes:
+    inst = enables[lane]
+    upper = macros[(lane, "column_sums")]
+    lower = macros[(lane, "row_buffer")]
+    pins = driven_macro_pins(inst)
+    if {pin.getInst().getName() for pin in pins} != {upper.getName(), lower.getName()}:
+        fail(f"lane {lane} BIST enable drives pins of {sorted({plain(p.getInst().getName()) for p in pins})}, "
+             f"not exactly its two SRAMs")
+    centres = [pin.getBBox() for pin in pins]
+    x_target = sum((box.xMin() + box.xMax()) // 2 for box in centres) // len(centres)
+    y_target = sum((box.yMin() + box.yMax()) // 2 for box in centres) // len(centres)
+    width = inst.getMaster().getWidth()
+    spot = free_spot(width, x_target, lower.getBBox().yMax(), upper.getBBox().yMin(), y_target)
+    if spot is None:
+        fail(f"no free site between the lane {lane} SRAMs for {plain(inst.getName())}")
+    _, x, y, row = spot
+    inst.setOrient(row.getOrient())
+    inst.setLocation(x, y)
+    inst.setPlacementStatus("FIRM")
+    occupied.setdefault(y, []).append((x, x + width))
+    held.append(Target(lane, "u_bist_if.enable", 0, "", inst, x + width // 2, y))
+    print(f"slices: lane {lane} {plain(inst.getName())} at ({x / dbu:.2f}, {y / dbu:.2f}), "
+          f"{len(pins)} SRAM pins around ({x_target / dbu:.2f}, {y_target / dbu:.2f})")
+
 with open(targets_csv, "w", newline="") as handle:
     writer = csv.writer(handle)
     writer.writerow(["lane", "register", "bit", "slice", "instance", "x_um", "y_um"])
-    for target in placements:
+    for target in placements + held:
         writer.writerow([target.lane, target.register, target.bit, target.position, target.inst.getName(),
                          f"{target.x / dbu:.3f}", f"{(target.y + row_height / 2) / dbu:.3f}"])
 
