@@ -99,7 +99,7 @@ floorplan-check: $(PLACED)
 	done
 	@echo "floorplan-check: passes, and fails on every damaged copy"
 
-# Hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC
+# Hand-off views: GDS, LEF, Liberty at both corners with their derate commands, netlist, SPEF and SDC
 # They are written from the routed build as it stands and never remake it, because
 # any newer flow script would otherwise rerun the whole flow first.
 VIEWS := $(BUILD)/views
@@ -111,7 +111,10 @@ views:
 	test -f $(BUILD)/6_final.odb -a -f $(BUILD)/6_final.gds -a -f $(BUILD)/6_final_slow.spef -a -f $(BUILD)/6_final_fast.spef
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl -log $(LOGS)/views_$$corner.log > /dev/null || exit 1; \
+	  $(PYTHON_EXE) flow/views_derate.py --nominal $(BUILD)/objects/views_nominal_$$corner.lib \
+	    --slacks $(BUILD)/objects/views_derate_$$corner.txt --output $(VIEWS)/pompano_rsz_$$corner.lib || exit 1; \
 	done
+	cp constraints/model_derate.sdc $(VIEWS)/pompano_rsz_derate.sdc
 	for mode in $(VIEW_MODES); do \
 	  VIEW_MODE=$$mode $(OPENROAD) flow/views_sdc.tcl -log $(LOGS)/views_$$mode.log > /dev/null || exit 1; \
 	done
@@ -128,8 +131,10 @@ views-notes:
 
 # Read-back of the views
 # Each check is then run once on a bad input and must fail: an abstract without
-# one pin, the other corner's timing, and the other corner's model.
+# one pin, the other corner's timing, the other corner's model, the model as
+# write_timing_model wrote it, and the model timed without the derate commands.
 VIEW_TIMING = $(OPENROAD) flow/views_timing.tcl
+MODEL_DERATE := $(VIEWS)/pompano_rsz_derate.sdc
 views-check:
 	$(PYTHON_EXE) flow/check_gds_layers.py $(VIEWS)/pompano_rsz.gds pompano_rsz > $(REPORTS)/views_gds_layers.rpt
 	$(PYTHON_EXE) flow/views_check.py --lef $(VIEWS)/pompano_rsz.lef --gds $(VIEWS)/pompano_rsz.gds \
@@ -140,12 +145,12 @@ views-check:
 	    VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS)/pompano_rsz_$$mode.sdc VIEW_REPORT=$(REPORTS)/views_$${mode}_$$corner.rpt \
 	      $(VIEW_TIMING) -log $(LOGS)/views_$${mode}_$$corner.log > /dev/null || exit 1; \
 	  done; \
-	  VIEW_NO_DERATE=1 VIEW_PORTS=1 VIEW_CORNER=$$corner VIEW_SDC=$(BUILD)/objects/views_model_$$corner.sdc \
+	  VIEW_PORTS=1 VIEW_CORNER=$$corner VIEW_SDC=$(BUILD)/objects/views_model_$$corner.sdc \
 	    VIEW_REPORT=$(REPORTS)/views_ports_block_$$corner.rpt $(VIEW_TIMING) -log $(LOGS)/views_ports_block_$$corner.log > /dev/null || exit 1; \
-	  VIEW_NO_DERATE=1 VIEW_PORTS=1 VIEW_CORNER=$$corner VIEW_SDC=$(BUILD)/objects/views_model_$$corner.sdc \
-	    VIEW_MODEL=$(VIEWS)/pompano_rsz_$$corner.lib VIEW_WRAPPER=$(BUILD)/objects/views_wrapper.v \
+	  VIEW_PORTS=1 VIEW_CORNER=$$corner VIEW_SDC=$(BUILD)/objects/views_model_$$corner.sdc \
+	    VIEW_MODEL=$(VIEWS)/pompano_rsz_$$corner.lib VIEW_DERATE=$(MODEL_DERATE) VIEW_WRAPPER=$(BUILD)/objects/views_wrapper.v \
 	    VIEW_REPORT=$(REPORTS)/views_ports_model_$$corner.rpt $(VIEW_TIMING) -log $(LOGS)/views_ports_model_$$corner.log > /dev/null || exit 1; \
-	  $(PYTHON_EXE) flow/views_compare.py model --liberty $(VIEWS)/pompano_rsz_$$corner.lib \
+	  $(PYTHON_EXE) flow/views_compare.py model --liberty $(VIEWS)/pompano_rsz_$$corner.lib --derate $(MODEL_DERATE) \
 	    --block $(REPORTS)/views_ports_block_$$corner.rpt --model $(REPORTS)/views_ports_model_$$corner.rpt \
 	    > $(REPORTS)/views_model_$$corner.rpt || { cat $(REPORTS)/views_model_$$corner.rpt; exit 1; }; \
 	done
@@ -158,16 +163,28 @@ views-check:
 	  --netlist $(VIEWS)/pompano_rsz.v --top pompano_rsz > $(LOGS)/views_check_selftest.log
 	grep "^FAIL" $(LOGS)/views_check_selftest.log
 	! VIEW_LEF=$(BUILD)/objects/views_broken.lef VIEW_CORNER=slow VIEW_SDC=$(BUILD)/objects/views_model_slow.sdc \
-	  VIEW_MODEL=$(VIEWS)/pompano_rsz_slow.lib VIEW_WRAPPER=$(BUILD)/objects/views_wrapper.v \
+	  VIEW_MODEL=$(VIEWS)/pompano_rsz_slow.lib VIEW_DERATE=$(MODEL_DERATE) VIEW_WRAPPER=$(BUILD)/objects/views_wrapper.v \
 	  VIEW_REPORT=$(BUILD)/objects/views_broken.rpt $(VIEW_TIMING) -log $(LOGS)/views_lef_selftest.log > /dev/null
 	grep "^abstract" $(LOGS)/views_lef_selftest.log
 	! $(PYTHON_EXE) flow/views_compare.py slack --flow $(REPORTS)/final_timing.rpt \
 	  slow=$(REPORTS)/views_func_fast.rpt fast=$(REPORTS)/views_func_slow.rpt > $(LOGS)/views_slack_selftest.log
 	grep FAIL $(LOGS)/views_slack_selftest.log
-	! $(PYTHON_EXE) flow/views_compare.py model --liberty $(VIEWS)/pompano_rsz_fast.lib \
+	! $(PYTHON_EXE) flow/views_compare.py model --liberty $(VIEWS)/pompano_rsz_fast.lib --derate $(MODEL_DERATE) \
 	  --block $(REPORTS)/views_ports_block_slow.rpt --model $(REPORTS)/views_ports_model_fast.rpt > $(LOGS)/views_model_selftest.log
 	tail -1 $(LOGS)/views_model_selftest.log
-	@echo "views-check: fails on a missing pin, on swapped corners and on the other corner's model"
+	VIEW_PORTS=1 VIEW_CORNER=slow VIEW_SDC=$(BUILD)/objects/views_model_slow.sdc \
+	  VIEW_MODEL=$(BUILD)/objects/views_nominal_slow.lib VIEW_DERATE=$(MODEL_DERATE) VIEW_WRAPPER=$(BUILD)/objects/views_wrapper.v \
+	  VIEW_REPORT=$(BUILD)/objects/views_nominal_slow.rpt $(VIEW_TIMING) -log $(LOGS)/views_nominal_selftest.log > /dev/null
+	! $(PYTHON_EXE) flow/views_compare.py model --liberty $(BUILD)/objects/views_nominal_slow.lib --derate $(MODEL_DERATE) \
+	  --block $(REPORTS)/views_ports_block_slow.rpt --model $(BUILD)/objects/views_nominal_slow.rpt > $(LOGS)/views_nominal_compare.log
+	tail -1 $(LOGS)/views_nominal_compare.log
+	VIEW_PORTS=1 VIEW_CORNER=slow VIEW_SDC=$(BUILD)/objects/views_model_slow.sdc \
+	  VIEW_MODEL=$(VIEWS)/pompano_rsz_slow.lib VIEW_DERATE=/dev/null VIEW_WRAPPER=$(BUILD)/objects/views_wrapper.v \
+	  VIEW_REPORT=$(BUILD)/objects/views_without_derate_slow.rpt $(VIEW_TIMING) -log $(LOGS)/views_without_derate_selftest.log > /dev/null
+	! $(PYTHON_EXE) flow/views_compare.py model --liberty $(VIEWS)/pompano_rsz_slow.lib --derate $(MODEL_DERATE) \
+	  --block $(REPORTS)/views_ports_block_slow.rpt --model $(BUILD)/objects/views_without_derate_slow.rpt > $(LOGS)/views_without_derate_compare.log
+	tail -1 $(LOGS)/views_without_derate_compare.log
+	@echo "views-check: fails on a missing pin, on swapped corners, on the other corner's model, on the model without its derate step and on the model without the derate commands"
 
 # Layout picture of the routed block
 .PHONY: picture

@@ -66,7 +66,30 @@ scan ports and controls         3.0 ns (6.0 ns on chains 6, 7)  chain ends are r
 Timing views
 ------------
 
-``make views`` writes the hand-off set into ``build/pompano_rsz/views/``: the GDS, the LEF abstract, one Liberty model each for the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, the netlist, the SPEF of both corners, and the SDC of ``func`` and ``scan_shift`` with propagated clocks. The LEF and both models are also committed in ``views/``. Each model is written in a session with only its own corner loaded, and without the SDC's driving cell. Note that OpenROAD's model writer leaves out the SDC's 5% derates. Without derates the models agree with the block's own port timing within 0.3 ps (``make views-check``), but with them the block's setup and hold at the ports were 184 to 269 ps worse than the models in a run at the slow corner (``runs/views.rst``). The chip must either derate the models itself or keep that margin at the block's ports.
+``make views`` writes the hand-off set into ``build/pompano_rsz/views/``: the GDS, the LEF abstract, one Liberty model each for the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, the derate commands for the models (``pompano_rsz_derate.sdc``), the netlist, the SPEF of both corners, and the SDC of ``func`` and ``scan_shift`` with propagated clocks. The LEF and both models are also committed in ``views/``. Each model is written in a session with only its own corner loaded, from the functional SDC without its driving cell.
+
+The block is signed off with 5% derates, early and late, on cell and net delays in clock and data paths. The models carry them as follows:
+
+================================= ============================ ==========================================
+arcs                              values in the Liberty        derate in the chip's timing
+================================= ============================ ==========================================
+setup and hold at the inputs      already derated              none (check derate held at 1.0)
+clock to output                   nominal                      0.95 early, 1.05 late on cell delay
+clock tree path (insertion delay) nominal                      0.95 early, 1.05 late on cell delay
+================================= ============================ ==========================================
+
+The chip's timing must read these commands with its own SDC. They name the library cell, so they take precedence over the chip's global derates:
+
+.. code-block:: tcl
+
+   set_timing_derate -early -cell_delay 0.95 [get_lib_cells */pompano_rsz]
+   set_timing_derate -late -cell_delay 1.05 [get_lib_cells */pompano_rsz]
+   set_timing_derate -early -cell_check 1.0 [get_lib_cells */pompano_rsz]
+   set_timing_derate -late -cell_check 1.0 [get_lib_cells */pompano_rsz]
+
+OpenROAD's model writer sets the SDC's derates aside, so ``make views`` shifts each setup and hold arc afterwards by the slack that the derates take from the block at that port, edge and check. We chose to shift the check arcs rather than hand over a check derate, because each check arc adds a data delay that is derated late to a clock insertion that is derated early, and no one factor fits every port. At slow the setup arc of ``s_axis_tdata[0]`` moves from -1.319 to -1.082 ns (a factor of 0.82), while that of ``s_axil_araddr[4]`` moves from 4.387 to 4.933 ns (1.12). The delay arcs scale exactly with a cell delay derate, so for them the plain commands are the simpler choice.
+
+Used with these commands, the models reproduce the block's own derated port timing within 0.5 ps at slow and 0.4 ps at fast (late and early slack at 233 inputs and 168 outputs, functional mode), and ``make views-check`` fails any timing figure beyond 5 ps. The setup and hold arcs as the writer leaves them are up to 546 ps (slow) and 201 ps (fast) optimistic. These figures come from a views run on the release layout (run record Hand-off views of the first full pass, section Derates in the models). The resets are left out, because their bound is a maximum delay without clock latency, which Liberty can't express.
 
 Test
 ----

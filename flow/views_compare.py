@@ -15,9 +15,10 @@ slack.add_argument("--limit-ps", type=float, default=5.0)
 slack.add_argument("reports", nargs="+", help="CORNER=report of the netlist with its SPEF and SDC")
 model = commands.add_parser("model", help="a Liberty model against the block's own port timing")
 model.add_argument("--liberty", required=True)
+model.add_argument("--derate", required=True, help="the derate commands that the chip applies to the model")
 model.add_argument("--block", required=True, help="port report of the netlist")
 model.add_argument("--model", required=True, help="port report of the model")
-model.add_argument("--limit-ps", type=float, default=20.0)
+model.add_argument("--limit-ps", type=float, default=5.0)
 model.add_argument("--limit-pct", type=float, default=5.0)
 args = parser.parse_args()
 
@@ -92,6 +93,17 @@ for clock in ("clk_core", "clk_fabric"):
     for kind, rise in re.findall(r"timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(\"([0-9.]+)\"\)", block):
         tree[(clock, kind)] = float(rise)
 
+# Cell delay derates on the model's delay arcs
+factors = {}
+with open(args.derate) as source:
+    for line in source:
+        found = re.match(r"set_timing_derate -(early|late) -cell_delay ([0-9.]+) ", line)
+        if found:
+            factors[found.group(1)] = float(found.group(2))
+if set(factors) != {"early", "late"}:
+    print(f"FAIL: {args.derate} gives no early and late cell delay derate")
+    sys.exit(1)
+
 flat_slacks, flat_loads, flat_worst = read_ports(args.block)
 model_slacks, model_loads, model_worst = read_ports(args.model)
 
@@ -120,7 +132,7 @@ def note(group, item, flat, model, unit):
     difference = model - flat
     scale = 1000 if unit == "ns" else 1
     largest = groups.get(group)
-    if largest is None or abs(difference) > abs(largest[2]):
+    if largest is None or abs(difference * scale) > abs(largest[2]):
         groups[group] = (item, flat, difference * scale, unit)
     groups.setdefault(group + " count", 0)
     bound = args.limit_ps / 1000 if unit == "ns" else max(abs(flat) * args.limit_pct / 100, 0.0005)
@@ -148,12 +160,15 @@ for key in sorted(set(model_slacks) - set(flat_slacks)):
     print(f"FAIL: {key[0]} {key[2]} is timed in the model but not in the block")
     failed += 1
 
+# The clock tree arcs are nominal like the other delay arcs, so they are
+# compared after the chip's cell delay derate.
 for (clock, kind), value in sorted(latency.items()):
     if (clock, kind) not in tree:
         print(f"FAIL: the model has no {kind} clock tree path on {clock}")
         failed += 1
         continue
-    note(f"insertion delay {kind}, {clock}", clock, value, tree[(clock, kind)], "ns")
+    factor = factors["early" if kind == "min" else "late"]
+    note(f"insertion delay {kind}, {clock}", clock, value, tree[(clock, kind)] * factor, "ns")
 
 for name, load in sorted(flat_loads.items()):
     if name not in capacitance:

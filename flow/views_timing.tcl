@@ -42,12 +42,13 @@ if {[info exists ::env(VIEW_MODEL)]} {
 set ::clock_tree_built 1
 read_sdc $sdc
 
-# Without derates
-# write_timing_model leaves the SDC's derates out of every figure, so the
-# model is compared with the block timed without them.
-if {[info exists ::env(VIEW_NO_DERATE)]} {
+# Derates on the model
+# The SDC's own derates are cleared first, so that only the hand-off commands
+# act on the model, as the integration notes give them to the chip.
+if {[info exists ::env(VIEW_MODEL)]} {
   set_timing_derate -early 1.0
   set_timing_derate -late 1.0
+  source $::env(VIEW_DERATE)
 }
 
 set out [open $report w]

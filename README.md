@@ -37,7 +37,7 @@ Figures are from the release build of b8c0301 and its sign-off run, unless the r
 | DRC and LVS | kit decks, no waiver | DRC clean (862 rules), LVS clean | sign-off drc and lvs |
 | scan | every chain shifts | 8 chains (1,107 to 1,108 and 634 flops) | `make scan-shift` |
 | reset | no control output unknown after reset | pass | `make xprop` |
-| hand-off views | read back by their consumers | pass, models within 0.3 ps of the block without derates | `make views-check`, sign-off rebuilt |
+| hand-off views | read back by their consumers | pass, models with their derate commands within 0.5 ps of the block's derated port timing | `make views-check`, sign-off rebuilt |
 
 Open items and their causes are in `signoff/pending`, `runs/release.rst` and `doc/release_notes.rst`. The timing figures rest on the kit's Liberty models of the SRAMs at each corner.
 
