@@ -64,13 +64,40 @@ xprop: tests/xprop/xprop_tb.sv $(RTL_FILES)
 	grep -q "^XPROP FAIL" build/xprop/selftest.log
 	@echo "xprop: passes, and fails on the self-test input"
 
+# Stage counts of the BIST token delay, asserted in the lane units, and their
+# self-test on a copy of the RTL whose normalizer count is one too high
+STAGES := build/stages
+STAGES_MODELS := tests/scan/sg13g2_slgcp_1.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+STAGES_BENCH := tb/rsz_tb_pkg.sv tb/rsz_tb_reset_window.sv tb/rsz_tb_axil_master.sv tb/rsz_tb_dma_sink.sv tb/pompano_rsz_tb.sv
+STAGES_VERILATOR := verilator --binary --timing -j 4 --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+  --top-module pompano_rsz_tb
+
+.PHONY: stages
+stages: $(RTL_FILES) $(STAGES_BENCH)
+	rm -rf $(STAGES)
+	mkdir -p $(STAGES)/rtl
+	cp $(RTL_FILES) $(STAGES)/rtl/
+	sed -i 's/NORMALIZE_STAGES = 4;/NORMALIZE_STAGES = 5;/' $(STAGES)/rtl/rsz_pkg.sv
+	grep -q "NORMALIZE_STAGES = 5;" $(STAGES)/rtl/rsz_pkg.sv
+	$(STAGES_VERILATOR) -Mdir $(STAGES)/check $(STAGES_MODELS) $(RTL_FILES) $(STAGES_BENCH) > $(STAGES)/build.log 2>&1
+	$(STAGES_VERILATOR) -Mdir $(STAGES)/selftest $(STAGES_MODELS) $(addprefix $(STAGES)/rtl/,$(notdir $(RTL_FILES))) \
+	  $(STAGES_BENCH) >> $(STAGES)/build.log 2>&1
+	$(STAGES)/check/Vpompano_rsz_tb +test=narrow > $(STAGES)/check.log 2>&1
+	! grep -q "Assertion failed" $(STAGES)/check.log
+	grep -qx "BENCH PASS" $(STAGES)/check.log
+	! $(STAGES)/selftest/Vpompano_rsz_tb +test=narrow > $(STAGES)/selftest.log 2>&1
+	grep -m 1 "Assertion failed in .*u_normalize" $(STAGES)/selftest.log
+	@echo "stages: passes, and fails with the normalizer's stage count one too high"
+
 # Landing checks
 SIGNOFF_CONFIG := signoff/pompano_rsz.toml
 PLACED := $(BUILD)/3_3_scan.odb
 CHECK_CASES := pins orientation keepout chain outline
 
 .PHONY: test model-test function place-gate early floorplan-check
-test: model-test xprop function place-gate early floorplan-check
+test: model-test xprop stages function place-gate early floorplan-check
 	@echo "1 passed, 0 failed: landing checks"
 
 model-test:

@@ -63,14 +63,14 @@
       "+test=workload",
       "+test=backtoback",
       "+test=narrow+extremes",
-      "+test=shortfall",
+      "+test=shortfall+status",
       "+test=update",
       "+test=resets",
-      "+test=status",
       "+test=overflow",
       "+test=cancel",
       "+test=bist",
-      "+test=bist_overlap",
+      "+test=bist_overlap+bist_kept",
+      "+test=bist_boundary",
       "+test=backpressure+axil"
     ]
   },

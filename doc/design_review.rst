@@ -1,7 +1,9 @@
 Pompano-RSZ design review
 =========================
 
-The plan was reviewed against the statement of work before design work started, in three readings: ordinary operation, limits and mode changes, and the budgets. A second reading of the plan and the requirements found the cases C1 to C5. Each finding below was checked against the plan and has its fix in the specification. A finding stays open until the test or run in its row exists and passes. The results of those tests and runs are in the README and in ``runs/``.
+The plan was reviewed against the statement of work before design work started, in three readings: ordinary operation, limits and mode changes, and the budgets. A second reading of the plan and the requirements found the cases C1 to C5. Each of these findings was checked against the plan and has its fix in the specification. A finding stays open until the test or run in its row exists and passes. The results of those tests and runs are in the README and in ``runs/``.
+
+The cases C6 to C8 concern the BIST token of the RTL's lane control and were found by directed runs after release 1.0. C6 and C7 are closed by the check and the run in their rows. C8 failed its run on the RTL of release 1.0, and the fix in its row is in the RTL of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +99,18 @@ The plan was reviewed against the statement of work before design work started, 
      - medium
      - Registers that the other clock or an output port reads are reset through their D input on the ungated clock.
      - bench run ``resets``, and sign-off timing of those paths
+   * - C6
+     - ``BIST_TOKEN_DELAY`` in ``rsz_lane_ctrl`` was the number 10, exactly the path from a row-buffer read to the packer, and nothing tied it to that path. With one stage more in the row buffer, either interpolator or the normalizer, a pixel whose row-buffer read BIST blocked reaches the packer ahead of the token and joins the tensor with stale data. With one stage less, the last complete pixel becomes padding.
+     - medium
+     - The stage counts of the four units are constants in ``rsz_pkg`` (3, 2, 2 and 4), and the delay is their sum less the token's own load edge. Each unit asserts in simulation that its output valid equals its input valid that many edges earlier. The synthesized netlist is unchanged.
+     - the assertions in every bench run, and ``make stages``, which must fail on a copy of the RTL with the normalizer's count at 5
+   * - C7
+     - A BIST start soon after an earlier one loads a new token with the full BIST delay, so the earlier token leaves later than the first pixel that the earlier BIST spoiled.
+     - medium
+     - A pending token that leaves within the BIST delay is kept when BIST starts again.
+     - bench run ``bist_overlap+bist_kept`` (``bist_en`` dropped for 3 to 8 edges in a row where lane 0 makes a pixel every two cycles)
+   * - C8
+     - The previous tensor's last pixels still have their row-buffer reads ahead when BIST reaches the lane one edge after a tensor start, or with a tensor start that follows the previous window after a few idle cycles. The BIST token then carries the new tensor's parity. In the second case the kept token of the previous tensor is loaded again with the shortfall delay of 19 cycles and the new parity. The packer cancels the new tensor and keeps the previous one active, which takes pixels whose reads BIST blocked, and when the previous tensor ends the packer ignores the next tensor of the same parity.
+     - high
+     - In ``rsz_lane_ctrl``, a BIST token that finds a kept token keeps its timer and takes the new tensor's parity, instead of falling through to the shortfall branch. In ``rsz_pack``, a shortfall of the other parity turns an active tensor to padding as well as cancelling its own tensor, and items of the active tensor keep the ignore of the cancelled one.
+     - bench run ``bist_boundary`` (BIST raised one edge before, at and after a frame's first beat, after 0, 2, 4 and 6 idle cycles), which failed on the RTL of release 1.0

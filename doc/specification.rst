@@ -107,7 +107,7 @@ At a frame start, if an update is pending (request differs from acknowledge, or 
 
 Shortfalls that lane control detects (short frame, short line, beyond rows) travel to the packer as a token through a delay line one cycle longer than the longest path from the lane beat to the packer. Every pixel that was complete before the shortfall therefore reaches the packer first.
 
-The BIST token takes a shorter path, because pixels whose SRAM access BIST blocked would otherwise reach the packer ahead of it with stale read data. It is loaded on the first edge at which BIST blocks an SRAM access and leaves 10 cycles later, which is the path from a row-buffer read to the packer. It therefore reaches the packer in the same cycle as the pixel of the first blocked read, and the packer applies a token ahead of a pixel of the same cycle. Lane control raises this token when BIST reaches the lane while a tensor is in it, and when a tensor starts during BIST. A tensor is in the lane while its front end is active, while a token is pending, or while any unit holds part of it (prescaler, accumulator, row buffer, either interpolator, normalizer, packer or lane FIFO). A BIST token takes the place of a pending token that would leave later, and a pending token that leaves sooner is kept, so a second BIST start cannot hold back the first one's token. ``bist_overlap`` is set in every cycle of BIST in which a tensor is in the lane.
+The BIST token takes a shorter path, because pixels whose SRAM access BIST blocked would otherwise reach the packer ahead of it with stale read data. It is loaded on the first edge at which BIST blocks an SRAM access and leaves 10 cycles later, which is the path from a row-buffer read to the packer. It therefore reaches the packer in the same cycle as the pixel of the first blocked read, and the packer applies a token ahead of a pixel of the same cycle. A read slot reaches the packer through 11 register stages (3 in the row buffer up to ``row_valid``, 2 in each interpolator and 4 in the normalizer), and the token's load edge counts as the first. The delay is derived from these counts in ``rsz_pkg``, and each unit asserts its own count in simulation, so a stage added or removed without a new count stops the bench. Lane control raises this token when BIST reaches the lane while a tensor is in it, and when a tensor starts during BIST. A tensor is in the lane while its front end is active, while a token is pending, or while any unit holds part of it (prescaler, accumulator, row buffer, either interpolator, normalizer, packer or lane FIFO). A BIST token takes the place of a pending token that would leave later, and a pending token that leaves sooner is kept, so a second BIST start cannot hold back the first one's token. ``bist_overlap`` is set in every cycle of BIST in which a tensor is in the lane.
 
 The lane's root clock gate is open while the lane holds any part of a tensor (the front end active, a valid stage, a partial word, a non-empty FIFO, owed padding), while an update is pending and during BIST. Its enable is a register on the free-running clock, because an enable launched under the gate would miss setup against the early clock at the gate. The register is set a cycle ahead by the events that can raise the condition on the next edge, which are a tensor start, a fabric reset and ``bist_en`` at the pins. An update request on an idle lane opens the gate one edge after lane control sees it, which no lane register needs. Frame detection, the settings copy, status and the busy logic stay on the ungated clock, because the root gate must reopen at a frame start.
 

@@ -180,4 +180,8 @@ module rsz_hinterp (
 
   assign busy = hit_q | beyond_q | pix_valid | pix_beyond;
 
+  // Stage count of the BIST token delay
+  assert property (@(posedge clk) disable iff (!rst_n) pix_valid == $past(hit, rsz_pkg::HINTERP_STAGES));
+  assert property (@(posedge clk) disable iff (!rst_n) pix_beyond == $past(beyond, rsz_pkg::HINTERP_STAGES));
+
 endmodule

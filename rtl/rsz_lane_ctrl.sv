@@ -61,8 +61,10 @@ module rsz_lane_ctrl (
 
   // A row-buffer read at edge t reaches the packer in the cycle after t+10. The
   // BIST token is loaded on the first edge whose SRAM access BIST blocks, so it
-  // meets the first spoiled pixel there and is applied ahead of it.
-  localparam int BIST_TOKEN_DELAY = 10;
+  // meets the first spoiled pixel there and is applied ahead of it. The read slot
+  // before edge t is the first of the stages, and the token's load edge stands
+  // for it, hence the one less.
+  localparam int BIST_TOKEN_DELAY = ROWBUF_READ_STAGES + VINTERP_STAGES + HINTERP_STAGES + NORMALIZE_STAGES - 1;
 
   // A tensor start resets the count, and 31 means 32 beats or more
   localparam logic [4:0] BEATS_SETTLED = 5'd31;
@@ -449,6 +451,11 @@ module rsz_lane_ctrl (
       // Every pixel read before BIST still reaches the packer ahead of it.
       if (bist_token & ~token_early) begin
         token_timer <= 5'(BIST_TOKEN_DELAY);
+        token_parity <= tensor_parity;
+      end else if (bist_token) begin
+        // A token already on its way keeps its count, since the first spoiled
+        // pixel is still the same, and takes the tensor that BIST now cuts short.
+        token_timer <= token_timer - 5'd1;
         token_parity <= tensor_parity;
       end else if (short_frame_event | shortfall) begin
         token_timer <= 5'(TOKEN_DELAY - 1);

@@ -176,4 +176,8 @@ module rsz_normalize (
   assign norm_parity = parity[4];
   assign busy        = (|pixel_valid) | (|beyond);
 
+  // Stage count of the BIST token delay
+  assert property (@(posedge clk) disable iff (!rst_n) norm_valid == $past(pix_valid, rsz_pkg::NORMALIZE_STAGES));
+  assert property (@(posedge clk) disable iff (!rst_n) norm_beyond == $past(pix_beyond, rsz_pkg::NORMALIZE_STAGES));
+
 endmodule

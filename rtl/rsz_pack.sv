@@ -75,7 +75,8 @@ module rsz_pack (
     if (state.ignore && parity == state.ignore_parity) begin
       return next;
     end
-    next.ignore = 1'b0;
+    // Items of the current tensor keep a cancelled tensor ignored until this one ends
+    next.ignore = state.ignore & (state.mode != IDLE) & (parity == state.parity);
     if (state.mode == IDLE || (finishing && !state.start && parity != state.parity)) begin
       next.mode   = PADDING;
       next.parity = parity;
@@ -83,6 +84,10 @@ module rsz_pack (
     end else if (parity == state.parity) begin
       next.mode = PADDING;
     end else begin
+      // The next tensor's shortfall also ends this one's pixels
+      if (state.mode == ACTIVE) begin
+        next.mode = PADDING;
+      end
       next.ignore        = 1'b1;
       next.ignore_parity = parity;
       next.cancel        = 1'b1;
@@ -97,7 +102,7 @@ module rsz_pack (
     if (state.ignore && parity == state.ignore_parity) begin
       return next;
     end
-    next.ignore = 1'b0;
+    next.ignore = state.ignore & (state.mode != IDLE) & (parity == state.parity);
     if (state.mode == IDLE) begin
       if (first) begin
         next.mode   = ACTIVE;

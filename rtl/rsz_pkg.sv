@@ -47,6 +47,16 @@ package rsz_pkg;
     logic       parity;
   } line_t;
 
+  // Register stages from a row-buffer read slot to the packer, unit by unit. The BIST
+  // token delay of lane control is their sum, and each unit asserts its own count.
+  // These are concurrent assertions because synthesis drops them without a trace. An
+  // always_ff block around an immediate one leaves an empty process, which renumbers
+  // Yosys's cells and changes the mapped netlist.
+  localparam int ROWBUF_READ_STAGES = 3;
+  localparam int VINTERP_STAGES = 2;
+  localparam int HINTERP_STAGES = 2;
+  localparam int NORMALIZE_STAGES = 4;
+
   // Sticky status bits of a lane
   typedef struct packed {
     logic bist_overlap;

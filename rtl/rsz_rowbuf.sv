@@ -225,4 +225,7 @@ module rsz_rowbuf (
 
   assign busy = read_issued | read_sampled | read_captured | row_valid | sram_men;
 
+  // Stage count of the BIST token delay, from the read slot to row_valid
+  assert property (@(posedge clk) disable iff (!rst_n) row_valid == $past(sram_men & sram_ren, ROWBUF_READ_STAGES));
+
 endmodule

@@ -106,4 +106,7 @@ module rsz_vinterp (
 
   assign busy = stage_valid | vert_valid;
 
+  // Stage count of the BIST token delay
+  assert property (@(posedge clk) disable iff (!rst_n) vert_valid == $past(row_valid, VINTERP_STAGES));
+
 endmodule

@@ -467,6 +467,10 @@ module pompano_rsz_tb;
     stream_start_edge = core_edge + 2;
   endtask
 
+  // Idle cycles inserted ahead of one stream line
+  int gap_line = -1;
+  int gap_cycles = 0;
+
   task automatic play(input int slot, input int copies, input int end_line);
     int next_write;
     int line;
@@ -482,6 +486,11 @@ module pompano_rsz_tb;
     played_lines = total;
 
     for (line = 0; line < total; line++) begin
+      if (line == gap_line) begin
+        core_drive();
+        s_axis_tvalid = 1'b0;
+        wait_cycles(gap_cycles - 1);
+      end
       core_drive();
       {s_axis_tvalid, s_axis_tuser, s_axis_tlast, s_axis_tdata} = stream_lines[line % stream_length];
       while (line < stream_length && next_write < write_count[slot] &&
@@ -2156,6 +2165,112 @@ module pompano_rsz_tb;
     end
   endtask
 
+  // BIST on case cancel, whose windows end on the last beat of each frame
+
+  // One pass with gap idle cycles ahead of frame 2. The pins sample bist_en from edge bist_edge
+  // on. With pulse_edges above 0, bist_en is first high for that many edges and low for
+  // pause_edges, so the lanes see a second BIST start while the first token is in flight.
+  // Frame 1 may be cut. With cut_next, frame 2 may be cut or missing, and otherwise BIST
+  // comes in the middle of frame 1, which must then be cut.
+  task automatic bist_cancel_pass(input longint bist_edge, input int pulse_edges, input int pause_edges,
+                                  input int gap, input bit cut_next, input string what);
+    int          frames;
+    longint      bist_end;
+    logic [31:0] status;
+    logic [31:0] tensors;
+    logic [31:0] sticky;
+
+    frames = frame_line.size();
+    begin_pass(0, 0);
+    align_stream(0);
+    bist_edge += stream_start_edge;
+    gap_line = (gap > 0) ? frame_line[2] : -1;
+    gap_cycles = gap;
+    bist_end = 0;
+    fork
+      play(0, 1, 0);
+      begin
+        wait_edge(bist_edge - 1);
+        bist_men = '0;
+        bist_en = 1'b1;
+        if (pulse_edges > 0) begin
+          wait_cycles(pulse_edges);
+          bist_en = 1'b0;
+          wait_cycles(pause_edges);
+          bist_en = 1'b1;
+        end
+        wait_cycles(2);
+        bist_march(16, 2);
+        bist_leave();
+        bist_end = core_edge;
+      end
+    join
+    gap_line = -1;
+    wait_cycles(600);
+    if (bist_end + 8 >= frame_edge(3) + longint'(gap)) error($sformatf("%s: BIST reaches frame 3", what));
+
+    plan_clear();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int frame = 0; frame < frames; frame++) begin
+        if (frame == 1) plan_add(lane, EXPECT_ZERO_TAIL, 0);
+        else if (frame == 2 && cut_next) plan_add(lane, EXPECT_ZERO_TAIL_OR_NONE, 0);
+        else plan_add(lane, EXPECT_EXACT, 0);
+      end
+    end
+    check_plan(what);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (plan_failed[lane]) continue;
+      if (!cut_next && plan_cuts[lane] == 0) error($sformatf("%s: lane %0d frame 1 is whole", what, lane));
+      read_status(lane, status, tensors);
+      sticky = 32'(1 << STATUS_DONE | 1 << STATUS_BIST_OVERLAP);
+      if (plan_missing[lane] > 0) sticky[STATUS_SKIPPED] = 1'b1;
+      if ((status & STATUS_STICKY) != sticky) begin
+        error($sformatf("%s: lane %0d STATUS %02h, expected %02h", what, lane, status & STATUS_STICKY, sticky));
+      end
+    end
+    check_tensor_counters(what);
+  endtask
+
+  task automatic load_cancel_case(output bit loaded);
+    load_case(0, "cancel");
+    loaded = one_tensor_per_frame(0) && frame_line.size() >= 4;
+    if (!loaded) error("case cancel must give one tensor per frame in every lane, over at least 4 frames");
+    zero_tail_bytes = 1'b1;
+  endtask
+
+  // The second BIST start finds the first one's token due within the BIST delay, which keeps it.
+  // Line 3 of frame 1 makes a pixel every two cycles in lane 0, so a token held back by even
+  // two cycles lets a pixel with a blocked row-buffer read into the tensor. Pauses of 3 to 7
+  // edges leave the kept token 5 to 1 cycles to go, and 8 reaches the edge where it leaves.
+  task automatic run_bist_kept();
+    longint middle;
+    bit     loaded;
+    load_cancel_case(loaded);
+    if (!loaded) return;
+    middle = longint'(beat_line(1, 3, 8));
+    for (int pause = 3; pause <= 8; pause++) begin
+      bist_cancel_pass(middle, 2, pause, 0, 1'b0, $sformatf("BIST started twice, %0d edges apart", pause + 2));
+    end
+  endtask
+
+  // BIST sampled at the pins one edge before frame 2's first beat, with it, and one edge after
+  // it, with frame 2 right after frame 1's last beat or a few idle cycles later. Frame 1's last
+  // pixel has its row-buffer read still ahead in most passes. With idle cycles and BIST on the
+  // first beat, the first BIST token belongs to frame 1's tail and frame 2's own BIST shortfall
+  // follows on the next edge, while that token is kept.
+  task automatic run_bist_boundary();
+    bit loaded;
+    load_cancel_case(loaded);
+    if (!loaded) return;
+    for (int gap = 0; gap <= 6; gap += 2) begin
+      for (int offset = -1; offset <= 1; offset++) begin
+        bist_cancel_pass(longint'(frame_line[2] + gap + offset), 0, 0, gap, 1'b1,
+                         $sformatf("BIST at frame 2 start %0d, %0d idle cycles after frame 1", offset, gap));
+      end
+    end
+  endtask
+
   // Random DMA ready on every case made for it
   task automatic run_backpressure();
     string names [$];
@@ -2363,6 +2478,14 @@ module pompano_rsz_tb;
       "bist_overlap": begin
         watchdog_edges += 80_000;
         run_bist_overlap();
+      end
+      "bist_kept": begin
+        watchdog_edges += 20_000;
+        run_bist_kept();
+      end
+      "bist_boundary": begin
+        watchdog_edges += 40_000;
+        run_bist_boundary();
       end
       "backpressure": begin
         watchdog_edges += 120_000;
