@@ -153,6 +153,34 @@ Both clocks come from the same source at the SoC, and the fabric clock's rising 
 
 The two trees are balanced to each other. After clock tree synthesis ``clk_fabric`` is delayed at its root to ``clk_core``'s mean insertion at the settings registers, within 0.3 ns at both corners, because the difference (about 1.8 ns unbalanced) would otherwise need some 2,000 hold cells on the settings paths and cost the status paths as much setup.
 
+Clock trees
+~~~~~~~~~~~
+
+``clk_core`` reaches about 6,650 flops and the six SRAMs through 90 clock gates. Two of them are the lanes' root gates, with 44 gates and about 2,200 flops below each, and 16 are each lane's control and settings gates. About 690 flops run on the free-running clock. ``clk_fabric`` reaches about 1,270 flops of the register file and has no gate. The trees are built to these targets, measured at the slow corner on the tree's placement estimate and again at global route with the fitted RC:
+
+=================================== ============================== ==============================
+figure                              ``clk_core``                   ``clk_fabric``
+=================================== ============================== ==============================
+insertion at the flops, mean        about 4 ns                     that of ``clk_core`` at the settings registers, within 0.3 ns
+register skew                       at most 0.6 ns                 at most 0.6 ns
+port registers from the mean        within 0.4 ns at slow, fast and typical, in both modes
+sink transition                     at most 120 ps (300 ps on buffer and gate pins)
+SRAM clock lead                     0.8 to 1.1 ns (R5)             none
+=================================== ============================== ==============================
+
+Sign-off holds clock slew to 150 ps at the typical corner and port registers to 0.5 ns. The margins above cover the difference between the estimates and the extracted layout, which read up to 0.2 ns of skew and 100 ps of slew apart on the last routed build.
+
+The builder (``clock_tree_synthesis``) clusters the sinks in groups of at most 8, the kit's fanout limit, within 60 um, and buffers the trunk every 100 um with ``sg13g2_buf_4`` to ``sg13g2_buf_16``. The builder leaves four kinds of net that miss the slew target, so the tree stage buffers them afterwards:
+
+- each clock port drives a wire to a root buffer near the die centre, so a ``sg13g2_buf_16`` is placed beside the port;
+- a clock gate (``sg13g2_slgcp_1``) is a weak driver and the builder hangs ``sg13g2_buf_16`` inputs on it, so every gate that drives buffers gets a ``sg13g2_buf_4`` beside it, and a ``sg13g2_buf_16`` behind that where it drove more than one buffer;
+- a net over a fanout of 8 is split by position in both axes;
+- a net whose loads lie over 300 um from its driver keeps the group nearest the driver, and each other group within 100 um gets a ``sg13g2_buf_8`` at its centre. A net that is one far group, such as the wire from a port buffer to its root buffer, gets repeaters every 300 um at most.
+
+The builder balances each gate's branch against the free-running flops only coarsely. On release 1.0 lane 0's root-gated flops came 0.6 ns early and lane 1's 0.6 ns late. The branches are therefore balanced after the tree, against the free-running flops' mean at slow. A branch that comes early gets ``sg13g2_buf_2`` cells at its gate's clock pin. A branch that comes late has its gate reconnected higher up the tree, never past another gate, through a ``sg13g2_buf_16`` at the new node, so that the long wire to the gate does not load the trunk, and then delay cells as before. Branches within 0.1 ns are left alone.
+
+The SRAM clock lead (R5) uses the same move. Each SRAM clock gate is reconnected up its lane's branch until the SRAM clock leads the flops at the macro's pins by about 0.9 ns at slow, and never past the lane's root gate. The branches are balanced once before the SRAM clocks and once after, because the flops at an SRAM's pins include BIST registers outside the lane's branch, so a later change of the branch would move the lead. The fabric balance (R6) comes last, as a chain of buffers at the ``clk_fabric`` port.
+
 ``rst_core_n`` and ``rst_fabric_n`` are active low. Each passes through a two-flop synchronizer in its own domain, for assertion as well as release. Registers that the other domain or an output port reads are reset through their D input on the ungated clock, with the flop's reset pin inactive, so that clearing them is an ordinary timed path. Other registers use the synchronized reset on their reset pins. Both clocks run during reset.
 
 - A core reset alone drops every tensor in flight and the lane status, and keeps the registers. It sets each lane's reload flag, so the next frame start copies the registers' settings again.

@@ -74,3 +74,29 @@ proc sram_registers {macro} {
 proc sram_macros {} {
   return [get_cells -hierarchical -filter "ref_name==RM_IHPSG13_1P_256x48_c2_bm_bist"]
 }
+
+# Register clock pins of one clock by the clock gate at the top of their
+# branch, with the free-running registers under an empty key
+proc clock_branches {clock} {
+  set branches [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [[$inst getMaster] getName]
+    if {[string match RM_IHPSG13_* $master] || $master eq "sg13g2_slgcp_1"} {
+      continue
+    }
+    set top {}
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+      set cell [$driver getInst]
+      if {[[$cell getMaster] getName] eq "sg13g2_slgcp_1"} {
+        set top [$cell getName]
+        set net [[$cell findITerm CLK] getNet]
+      } else {
+        set net [[$cell findITerm A] getNet]
+      }
+    }
+    dict lappend branches $top $pin
+  }
+  return $branches
+}

@@ -9,7 +9,14 @@ file mkdir $build/reports
 # The SRAM views are the kit's, since the platform's copies state the A_DOUT
 # capacitance limit in farads.
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-define_corners slow fast
+# A check can ask for the typical corner as well, which the stages leave out.
+if {[info exists typical_corner] && $typical_corner} {
+  define_corners slow fast typ
+  read_liberty -corner typ $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+  read_liberty -corner typ $sram_lib/${sram}_typ_1p20V_25C.lib
+} else {
+  define_corners slow fast
+}
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner slow $sram_lib/${sram}_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib

@@ -8,7 +8,10 @@ SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
 # Clock trees and post-tree repair
 cts: $(BUILD)/4_cts.odb
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_skew.tcl flow/common.tcl constraints/func.sdc
+$(BUILD)/4_1_tree.odb: $(BUILD)/3_place.odb flow/tree.tcl flow/common.tcl constraints/func.sdc
+	$(OPENROAD) flow/tree.tcl -log $(LOGS)/4_1_tree.log
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_1_tree.odb flow/cts.tcl flow/clock_skew.tcl flow/common.tcl constraints/func.sdc
 	$(OPENROAD) flow/cts.tcl -log $(LOGS)/4_cts.log
 
 # Global and detailed route
@@ -75,4 +78,4 @@ rc-fit: flow/rc_fit.tcl flow/rc_fit.py
 	  flow/rc_layers.tcl --source "$(notdir $(RC_FIT_ODB)), $(notdir $(subst CORNER,slow,$(RC_FIT_SPEF))) and $(notdir $(subst CORNER,fast,$(RC_FIT_SPEF)))" > $(REPORTS)/rc_fit.rpt
 	cat $(REPORTS)/rc_fit.rpt
 
-$(BUILD)/3_2_gpl.odb $(BUILD)/3_place.odb $(BUILD)/4_cts.odb $(BUILD)/5_1_grt.odb: flow/rc_layers.tcl
+$(BUILD)/3_2_gpl.odb $(BUILD)/3_place.odb $(BUILD)/4_1_tree.odb $(BUILD)/4_cts.odb $(BUILD)/5_1_grt.odb: flow/rc_layers.tcl
