@@ -56,8 +56,8 @@ XPROP_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1
 .PHONY: xprop
 xprop: tests/xprop/xprop_tb.sv $(RTL_FILES)
 	mkdir -p build/xprop
-	iverilog -g2012 -DFUNCTIONAL -o build/xprop/check -s xprop_tb tests/xprop/xprop_tb.sv $(RTL_FILES) $(XPROP_MODELS) > build/xprop/build.log 2>&1
-	iverilog -g2012 -DFUNCTIONAL -DXPROP_SELFTEST -o build/xprop/selftest -s xprop_tb tests/xprop/xprop_tb.sv $(RTL_FILES) $(XPROP_MODELS) >> build/xprop/build.log 2>&1
+	iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -o build/xprop/check -s xprop_tb tests/xprop/xprop_tb.sv $(RTL_FILES) $(XPROP_MODELS) > build/xprop/build.log 2>&1
+	iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -DXPROP_SELFTEST -o build/xprop/selftest -s xprop_tb tests/xprop/xprop_tb.sv $(RTL_FILES) $(XPROP_MODELS) >> build/xprop/build.log 2>&1
 	vvp -n build/xprop/check > build/xprop/check.log
 	grep -qx "XPROP PASS" build/xprop/check.log
 	vvp -n build/xprop/selftest > build/xprop/selftest.log
