@@ -26,14 +26,16 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/drt.tcl flow/common.tcl
 # Repair on the routed layout, extracted as at sign-off
 eco: $(BUILD)/5_3_eco.odb
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl flow/common.tcl constraints/func.sdc
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl flow/eco_common.tcl flow/common.tcl constraints/func.sdc
 	mkdir -p $(BUILD)/objects
 	$(OPENROAD) flow/eco.tcl -log $(LOGS)/5_3_eco.log
 
-# Second repair pass, by hand on the misses that the first left
+# Second and last repair pass, on the misses that the extraction of the first
+# shows. A pass that does not converge fails and writes no stage output
+# (flow/eco_common.tcl).
 eco2: $(BUILD)/5_4_eco.odb
 
-$(BUILD)/5_4_eco.odb: $(BUILD)/5_3_eco.odb flow/eco2.tcl flow/common.tcl constraints/func.sdc
+$(BUILD)/5_4_eco.odb: $(BUILD)/5_3_eco.odb flow/eco2.tcl flow/eco_common.tcl flow/common.tcl constraints/func.sdc
 	$(OPENROAD) flow/eco2.tcl -log $(LOGS)/5_4_eco.log
 
 # Fill, final views and GDS

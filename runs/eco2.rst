@@ -1,6 +1,8 @@
 Second post-route repair
 ========================
 
+This record describes the earlier hand pass on named cells of one layout. ``flow/eco2.tcl`` has since been replaced by a pass that repairs what the extraction shows, with no names in it, described in "Post-route repair passes".
+
 After the first repair stage, the routed build of 818a137 still missed sign-off at the slow corner on one setup path and on a few electrical limits. The setup miss (-0.208 ns) runs from ``u_bist_if.gen_lane[0].enable_reg`` to ``A_MEN`` of lane 0's row-buffer SRAM. It crosses the die twice, and on the way an ``inv_1`` (``_74377_``) and a ``buf_2`` (``place20248``) drive the long wires with 1.47 and 0.82 ns of delay. The first stage's ``repair_timing`` resized only the launching flop and counted the path as fixed on estimated parasitics. The slew miss is ``_59981_`` (``o21ai_1``), which drives 0.22 pF of wire to ``_59982_`` and an antenna diode, and the eight capacitance misses are ``sdfrbpq_1`` outputs at 0.30 to 0.33 pF.
 
 The stage
