@@ -366,7 +366,7 @@ proc limit_cause {kind pin} {
 }
 
 # Failure with the remaining violations named
-proc fail_pass {prefix pass reason figures predicted} {
+proc report_remaining {prefix pass reason figures predicted fatal} {
   global build
   set lines {}
   dict for {end slack} [dict get $figures setup] {
@@ -398,7 +398,11 @@ proc fail_pass {prefix pass reason figures predicted} {
   if {[llength $lines] > 10} {
     lappend shown "... [expr {[llength $lines] - 10}] more"
   }
-  utl::error FLW 860 "Repair pass $pass did not converge: $reason. Remaining ([llength $lines], all in $file):\n  [join $shown "\n  "]"
+  set message "Repair pass $pass: $reason. Remaining ([llength $lines], all in $file):\n  [join $shown "\n  "]"
+  if {$fatal} {
+    utl::error FLW 860 "Did not converge. $message"
+  }
+  utl::warn FLW 865 $message
 }
 
 # Loaded register outputs
@@ -524,7 +528,7 @@ proc eco_pass {params} {
   if {$pass > $limit} {
     if {[violation_count $before] > 0} {
       write_summary $build/reports/$prefix.rpt $before $before [list "NOT RUN: pass $pass over ECO_PASS_LIMIT=$limit"]
-      fail_pass $prefix $pass "pass $pass is over ECO_PASS_LIMIT=$limit and its input is not clean" $before {}
+      report_remaining $prefix $pass "pass $pass is over ECO_PASS_LIMIT=$limit and its input is not clean" $before {} 1
     }
   }
   if {[violation_count $before] == 0} {
@@ -603,19 +607,20 @@ proc eco_pass {params} {
   lappend notes "router violations $drvs" "antenna rounds $rounds, nets still over $antennas" \
     "run time [expr {([clock seconds] - $start) / 60}] min"
   # Convergence
-  # A pass must leave fewer violations than it found, and the last pass none.
-  # Otherwise its database stays under the unchecked name.
+  # A pass must leave fewer violations than it found. One that does not stops
+  # the stage and keeps its database under the unchecked name. What the last
+  # pass leaves is listed and warned of, and sign-off judges it.
   set count_before [violation_count $before]
   set count_after [violation_count $after]
-  set reason ""
-  if {$count_after >= $count_before} {
+  if {$count_after > 0 && $count_after >= $count_before} {
     set reason "$count_after violations after it, $count_before before"
-  } elseif {$last && $count_after > 0} {
-    set reason "$count_after violations remain after the last pass ($count_before before it)"
-  }
-  if {$reason ne ""} {
     write_summary $build/reports/$prefix.rpt $before $after [concat $notes [list "NOT CONVERGED: $reason"]]
-    fail_pass $prefix $pass $reason $after $predicted
+    report_remaining $prefix $pass $reason $after $predicted 1
+  }
+  if {$last && $count_after > 0} {
+    report_remaining $prefix $pass "$count_after violations remain after the last pass ($count_before before it)" \
+      $after $predicted 0
+    lappend notes "REMAINING after the last pass: $count_after, listed in ${prefix}_remaining.rpt"
   }
   write_summary $build/reports/$prefix.rpt $before $after $notes
   file rename -force $unchecked $output

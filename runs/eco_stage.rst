@@ -18,7 +18,7 @@ Pass two runs the same tool repair as pass one and adds two steps, both driven b
 
 Setup repair (sizing, pin swaps and cloning, with a margin of 0.1 ns) and then hold repair follow, so the hold repair sees the faster drivers.
 
-A pass counts its violations on its own extraction with the sign-off rules, once on its input and once on the database it wrote. The count is the number of setup endpoints below zero slack at slow, hold endpoints below zero at fast, and pins over the slew, capacitance and fanout limits. A pass converges when the count after it is lower than before it, or when both are zero. The last pass must also end at zero. A pass that does not converge stops with ``FLW-0860``, naming each remaining violation and its likely cause, and lists all of them in ``reports/<prefix>_remaining.rpt``. Its database stays as ``<output>_unchecked.odb``, so make never receives a stage output that only looks repaired. ``ECO_PASS_LIMIT`` (default 2) caps the passes.
+A pass counts its violations on its own extraction with the sign-off rules, once on its input and once on the database it wrote. The count is the number of setup endpoints below zero slack at slow, hold endpoints below zero at fast, and pins over the slew, capacitance and fanout limits. A pass converges when the count after it is lower than before it, or when both are zero. A pass that does not converge stops with ``FLW-0860``, naming each remaining violation and its likely cause, and lists all of them in ``reports/<prefix>_remaining.rpt``. Its database stays as ``<output>_unchecked.odb``, so make never receives a stage output that only looks repaired. What the last pass leaves is listed the same way with a warning (``FLW-0865``), and its database is written, so that sign-off judges the remaining misses and the release can still be made from the best routed database. The run below was made while the last pass still had to end at zero. ``ECO_PASS_LIMIT`` (default 2) caps the passes.
 
 Pass two on the release database
 --------------------------------
