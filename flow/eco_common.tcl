@@ -73,7 +73,7 @@ proc limit_violators {report} {
       continue
     }
     if {[string match *(VIOLATED)* $line]} {
-      if {$check eq "" || [llength $line] != 5} {
+      if {$check eq "" || [llength $line] ni {4 5}} {
         utl::error FLW 864 "Unexpected line in $report: $line"
       }
       if {$check eq "fanout" && [get_ports -quiet [lindex $line 0]] eq ""

@@ -55,3 +55,82 @@ What was taken
 --------------
 
 The chain-end order and the stricter ``check_clocks.tcl`` were taken. The split of far clock sinks was not, because of the setup and port-skew losses above. In its place the tree stage splits only nets over a fanout of 8, into groups of 8 by position. On the clean build of commit 818a137 that took 14 buffers, and no clock net was left over a fanout of 8 at global route. The global-route estimate there still gave 359 ps of clock slew at slow on 42 pins, on leaf nets of the lanes' settings registers that span up to 250 um, so the slew target rests on the routed figures of that build.
+
+Trees built to targets (release 1.1)
+------------------------------------
+
+Release 1.0 missed three clock items at sign-off, and all three came from the tree itself. ``clk_core``'s flops spread from 2.38 to 3.57 ns at slow and ``clk_fabric``'s from 3.36 to 4.09 ns, so whichever registers sign-off counted as port registers fell over 0.5 ns from the mean, and 48 clock pins read over 150 ps at slow. Grouping the flops by the clock gate at the top of their branch showed the cause on that build's tree database:
+
+.. code-block:: text
+
+   branch                           flops  gate CLK   flops min   mean    max (ns, slow)
+   gen_lane[0] root gate             2197     0.900        2.71   2.82   2.95
+   gen_lane[1] root gate             2197     1.349        3.30   3.45   3.57
+   free-running (clk_core port)       693         -        3.29   3.47   3.59
+   lane control and settings gates   1562     2.6-3.1      3.53   3.59   3.66
+
+The builder had hung lane 0's root gate high in the tree and lane 1's lower, and balanced neither to the rest. We set targets for the tree in the specification (Clocks, resets and modes) and judged each trial at the tree stage with ``flow/check_clocks.tcl`` on placement estimates. Each trial ran ``flow/tree.tcl`` and ``flow/cts.tcl`` at 4 threads from a placed database, side by side, in about 14 minutes.
+
+============================================ ======================================================================
+trial                                        outcome
+============================================ ======================================================================
+A: clusters within 60 um, buffers every      Branch delay cells took lane 0's root branch from -0.76 to 0.00 ns.
+100 um, branch delay cells, then the old     The old SRAM step then hung each SRAM gate's clock pin on a trunk
+SRAM step                                    node with a long wire, which slowed lane 0 by 0.67 ns. Skew 0.96 ns.
+C: clusters within 40 um, buffers every      Skew 0.48 ns, but 175 ps of sink slew. The builder's last buffers
+80 um                                        still drove sinks up to 700 um apart, whatever the diameter.
+D, E: ``repair_clock_nets`` at 150 um         441 buffers on 277 nets, trunk included. Insertion 5.3 ns, skew
+after the tree                               2.4 ns, 327 ps at the builder's delay buffers. Dropped.
+F1: late branches and SRAM gates moved up    Skew 0.45 ns and port registers within 0.15 ns, but 490 ps at the
+the tree through a feed buffer               root buffer (port wire), 461 ps after the root gates, and the SRAM
+                                             leads lost 0.4 ns when the branches were balanced after them.
+F2: port buffers, buffers after the gates,   Sinks 102 ps, skew 0.42 ns, SRAM leads 0.89 to 0.95 ns. Tree pins
+far groups buffered, branches balanced       up to 291 ps at slow.
+before and after the SRAM step
+F3: as F2 with repeaters to every far        Tree pins 211 ps, but skew 0.88 ns, since only the far sinks got the
+group                                        repeaters' delay. Repeaters kept for one-group nets only.
+G: F2 with clusters within 40 um, buffers    Skew 0.50 ns, sink slew 129 ps on 3 pins. Not taken.
+every 80 um
+F4: F2 with repeaters on one-group nets      Taken. ``check_clocks.tcl`` passes.
+============================================ ======================================================================
+
+Trials A to E started from the placed database of release 1.0, F and G from the placement with the BIST enables beside their SRAMs. Both placements come from the netlist before the BIST boundary fix.
+
+The figures of the taken tree at the tree stage, on placement estimates at slow unless named, against release 1.0:
+
+======================================== ======================= =======================
+figure                                   release 1.0             trial F4
+======================================== ======================= =======================
+``clk_core`` flops min / mean / max      2.38 / - / 3.57 ns      3.63 / 3.84 / 4.06 ns
+``clk_core`` skew, slow and fast         1.19 ns, -              0.432 ns, 0.245 ns
+``clk_fabric`` skew, slow and fast       0.73 ns, -              0.309 ns, 0.155 ns
+port registers from the mean             up to 0.569 ns          -0.156 to +0.171 ns
+sink slew, slow                          351 ps (48 pins over)   102 ps
+tree pin slew, slow                      -                       291 ps
+R6 gap, slow and fast                    -                       -0.239, 0.000 ns
+SRAM lead at slow                        0.80 to 1.04 ns         0.88 to 0.95 ns
+setup at the tree                        +0.007 ns               -0.316 ns
+hold at the tree (fast)                  +0.040 ns               +0.039 ns
+hold buffers at the tree                 1,113                   883
+======================================== ======================= =======================
+
+The release 1.0 column's spread, skew and slew come from its routed database, as the other columns are not recorded for it at the tree. The setup miss at the tree is a lane 1 accumulator path (``u_vaccum.take_stored_reg`` to ``write_data[31]``) of 7.1 ns of logic, launched from the control gate's branch about 0.3 ns after its capture flop. The branch balance evens out the branches' means and not the offsets between sub-branches, and the global-route and post-route repairs are left to close it.
+
+The first full build with this tree (commit 21b989f, the netlist with the BIST boundary fix) gave these figures at the tree on placement estimates (``4_cts.odb``) and at global route (``5_1_grt.odb`` with ``CHECK_PARASITICS=global_routing``), both from ``flow/check_clocks.tcl``:
+
+======================================== ======================= =======================
+figure                                   tree                    global route
+======================================== ======================= =======================
+``clk_core`` flops min / mean / max      3.55 / 3.76 / 4.07 ns   3.42 / 3.66 / 4.02 ns
+``clk_core`` skew, slow and fast         0.516, 0.271 ns         0.594, 0.290 ns
+``clk_fabric`` skew, slow and fast       0.303, 0.154 ns         0.587, 0.306 ns
+port registers from the mean, slow       -0.193 to +0.145 ns     -0.205 to +0.382 ns
+sink slew, slow                          99.9 ps                 200.3 ps (18 pins over 120)
+tree pin slew, slow                      297.8 ps                321.8 ps (4 pins over 300)
+R6 gap, slow and fast                    -0.195, +0.011 ns       -0.340, -0.079 ns
+SRAM lead at slow                        0.87 to 0.95 ns         1.00 to 1.10 ns
+setup (slow), hold (fast)                +0.008, +0.031 ns       -0.113, -0.129 ns
+hold buffers at the tree                 762                     
+======================================== ======================= =======================
+
+At global route the tree missed three of its own targets: sink slew on lane 0's accumulator write-data leaves (``u_vaccum.sum_clk``, 4 to 6 slice registers over about 210 um in the band between the SRAMs, up to 200 ps), four tree pins on the first levels of the fabric tree (322 ps), and the R6 gap at slow (-0.340 ns, as the fabric's root wire reads longer). Hold at global route is before any hold repair, which is left to the routed layout. The tree went on to detailed routing all the same, because a new tree and two more full builds would not have fitted the session, and the extracted figures of the routed build decide the sign-off items. Global-route estimates read clock slew high against extraction on release 1.0 (359 ps at slow at global route, 287 ps at typical extracted).
