@@ -24,25 +24,25 @@ The LEF abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole outline
 Supplies
 --------
 
-VDD and VSS are reached on TopMetal1 straps, 20 for each net, 2.20 um wide, running the full height of the block at a 100.8 um pitch for each net. The chip grid should drop onto every strap. The static drop limit of 3% of the supply is shared between the chip grid and the block. The block's own drop on the workload is 0.13% on VDD and 0.12% on VSS (1.55 and 1.47 mV) with every strap fed, which leaves the chip 2.87% of the supply at the block's pins. The block takes 35.1 mW on the workload run at the typical corner.
+VDD and VSS are reached on TopMetal1 straps, 20 for each net, 2.20 um wide, running the full height of the block at a 100.8 um pitch for each net. The chip grid should drop onto every strap. The static drop limit of 3% of the supply is shared between the chip grid and the block. The block's own drop on the workload is 0.34% on VDD and 0.12% on VSS (4.08 and 1.46 mV) with every strap fed, which leaves the chip 2.66% of the supply at the block's pins. The block takes 37.9 mW on the workload run at the typical corner.
 
 Clocks and resets
 -----------------
 
-``clk_core`` (133 MHz) and ``clk_fabric`` (66.5 MHz) must come from one source, with the fabric's rising edges on every other core rising edge at the pins. Paths between them are timed as synchronous, so the chip tree must deliver both clocks with the same latency to the two pins, within the skew the chip's own timing allows. Inside the block the mean arrival of the fabric registers is balanced to that of the core registers that exchange settings with them (gap -0.165 ns at slow and -0.017 ns at fast).
+``clk_core`` (133 MHz) and ``clk_fabric`` (66.5 MHz) must come from one source, with the fabric's rising edges on every other core rising edge at the pins. Paths between them are timed as synchronous, so the chip tree must deliver both clocks with the same latency to the two pins, within the skew the chip's own timing allows. Inside the block the mean arrival of the fabric registers is balanced to that of the core registers that exchange settings with them (gap -0.333 ns at slow and -0.090 ns at fast). The registers at the ports lie within 0.460 ns of their clock's mean arrival at slow (``clk_fabric``, 0.256 ns on ``clk_core``), which the port budgets below rely on.
 
-Insertion delay from each clock pin to its registers, from the extracted block timing:
+Insertion delay from each clock pin to its registers, from the extracted timing of the release 1.1 layout (``make views-notes``):
 
 =========== ======= ================= =================
 clock       corner  earliest register  latest register
 =========== ======= ================= =================
-clk_core    slow    1.760 ns          3.749 ns
-clk_core    fast    0.743 ns          1.703 ns
-clk_fabric  slow    3.194 ns          4.299 ns
-clk_fabric  fast    1.331 ns          2.007 ns
+clk_core    slow    2.342 ns          4.109 ns
+clk_core    fast    1.021 ns          1.855 ns
+clk_fabric  slow    3.474 ns          4.553 ns
+clk_fabric  fast    1.478 ns          2.034 ns
 =========== ======= ================= =================
 
-The SRAM clocks lead the registers at the macros' pins by 0.85 to 1.14 ns at slow and 0.38 to 0.52 ns at fast, which covers the macros' input hold.
+The SRAM clocks lead the registers at the macros' pins by 1.00 to 1.10 ns at slow and 0.45 to 0.51 ns at fast, which covers the macros' input hold.
 
 Both resets are asynchronous at the pins and synchronized inside. Both clocks must run while either reset is low, and the minimum lengths are 4 cycles of the reset's own clock (interface document, section Resets).
 

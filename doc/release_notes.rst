@@ -1,6 +1,40 @@
 Pompano-RSZ release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 is the hard macro built by the flow of commit d3582ee (RTL of commit 55e44ca, two lanes, four SRAMs, 2019.90 x 1009.95 um in IHP SG13G2). Its release run is the clean ``make signoff`` of d3582ee (run A in ``runs/release.rst``). The figures here come from the pre-release build of the same flow, whose databases run A reproduced bit for bit up to global route; run A had not finished when these notes were written.
+
+**Release 1.1 is not signed off.** Its sign-off gave the two misses below, and every other check of the sign-off command passed, among them hold (+0.038 ns at fast), slew, capacitance and fanout, port-register skew (0.460 ns worst, against 0.5), DRC, LVS, equivalence, gate-level simulation, crossings, power and IR drop. ``signoff run --release`` was not run on it.
+
+Changes from 1.0
+~~~~~~~~~~~~~~~~
+
+- RTL: a BIST start one edge after a tensor start, or on the first beat of a frame after idle cycles, spoiled the previous tensor's tail and lost a later tensor without a flag (design review C8, bench run ``bist_boundary``). The lane control and the packer are fixed. The BIST token delay is derived from the lanes' stage counts, and each unit asserts its count (C6).
+- Clock trees: a tree stage built to targets in the specification (Clocks, resets and modes, Clock trees). Port-register skew is now 0.460 ns at worst, against 0.569 ns, and clock slew at typical 161 ps on 9 pins, against 287 ps on 29.
+- Placement: each lane's BIST enable sits beside its SRAMs, so its paths to ``A_MEN`` no longer cross the die.
+- Repair: both post-route passes work from the violations they read, with no instance names, and stop when a pass does not converge.
+- Hand-off models: the setup and hold arcs carry the sign-off derates, and four derate commands for the delay arcs are part of the hand-off set (integration notes, Timing views).
+
+Open items
+~~~~~~~~~~
+
+Each open item stands in ``signoff/pending`` with its figure and cause.
+
+==================================== ===================== ===================================================================
+item                                 figure                cause
+==================================== ===================== ===================================================================
+clock slew at typical                161 ps on 9 of 7,919  lane 0's accumulator write-data leaves in the band between its
+                                     pins (limit 150 ps)   SRAMs carry 4 to 6 slice registers over about 210 um, and their
+                                                           routes detour there
+setup at slow                        -0.023 ns on one      the register-bus read path from ``s_axil_araddr[6]`` through the
+                                     endpoint              read multiplexer to ``u_regfile.s_axil_rdata[12]``, which the last
+                                                           repair pass, limited to sizing, left short
+==================================== ===================== ===================================================================
+
+Clock slew has now had three attempts: the first pass's miss on the merged BIST stage (removed in the RTL), the far-sink split of release 1.0's trials, and this release's tree. The project's own ``check_clocks.tcl`` also still fails on its tighter targets: register skew 0.634 ns (``clk_core``) and 0.679 ns (``clk_fabric``) against 0.6, and the R6 gap -0.333 ns at slow against 0.3.
+
 Release 1.0
 -----------
 
@@ -9,7 +43,7 @@ Release 1.0 is the hard macro built from commit b8c0301 (RTL of commit 354c039, 
 **Release 1.0 is not signed off.** Its whole sign-off run gave SIGNOFF OPEN: 29 checks passed, among them setup (+0.133 ns at slow), hold (+0.018 ns at fast), slew, capacitance and fanout, DRC, LVS, equivalence, gate-level simulation, crossings, power and IR drop, and the only open check is the clock check, with the three items below. It is therefore not signed off, and ``signoff run --release`` was not run on it.
 
 Open items
-----------
+~~~~~~~~~~
 
 Each open item stands in ``signoff/pending`` with its figure and cause.
 
@@ -27,7 +61,7 @@ clock slew at typical                287 ps on 29 pins     leaf nets of lane 0's
 Port-register skew has had three attempts so far, each with its own cause: the first tree (0.670 ns on scan-chain end flops), a trial split of far clock sinks (0.575 ns on the BIST pin registers, not taken) and the chain-end order of this release (the chain ends now sit near the mean, and the misses moved to the registers above). Clock slew has had two: the first pass's miss on the merged BIST stage was removed in the RTL, and the far-sink split trial met it (92 ps at slow on global-route estimates) at a cost in setup and port skew. The next work is a tree stage that builds the port registers' and the settings registers' leaves as small clusters near their own gate or root, judged at the tree with the routed figures of this release as the reference.
 
 Hand-off set
-------------
+~~~~~~~~~~~~
 
 ``make views`` writes the set into ``build/pompano_rsz/views/`` from the final database:
 
@@ -48,6 +82,6 @@ file                             contents
 The LEF and both Liberty models are also committed in ``views/``, and sign-off's rebuilt check compares them with the ones just built. ``make views-check`` reads every view back: the LEF pins equal the GDS labels and the netlist ports, the netlist with its SPEF and SDC reproduces the flow's slack, and the models agree with the block's port timing. The integration notes give the figures that the chip team needs.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 With the tools named in the README, ``make signoff`` in a clean checkout of this release rebuilds every database from the committed files, runs the sign-off command with ``--record``, and runs the project's own checks and the views' read-back. The release build took 72 minutes to the first repair pass, 22 minutes for the second pass, and 34 minutes from the final stage through sign-off and the project's checks, on this machine at 4 threads a tool and 8 cores for the sign-off command.

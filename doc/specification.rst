@@ -158,17 +158,19 @@ Clock trees
 
 ``clk_core`` reaches about 6,650 flops and the six SRAMs through 90 clock gates. Two of them are the lanes' root gates, with 44 gates and about 2,200 flops below each, and 16 are each lane's control and settings gates. About 690 flops run on the free-running clock. ``clk_fabric`` reaches about 1,270 flops of the register file and has no gate. The trees are built to these targets, measured at the slow corner on the tree's placement estimate and again at global route with the fitted RC:
 
-=================================== ============================== ==============================
+=================================== ============================== ==================================
 figure                              ``clk_core``                   ``clk_fabric``
-=================================== ============================== ==============================
-insertion at the flops, mean        about 4 ns                     that of ``clk_core`` at the settings registers, within 0.3 ns
+=================================== ============================== ==================================
+insertion at the flops, mean        about 4 ns                     ``clk_core``'s at the settings
+                                                                   registers, within 0.3 ns
 register skew                       at most 0.6 ns                 at most 0.6 ns
-port registers from the mean        within 0.4 ns at slow, fast and typical, in both modes
-sink transition                     at most 120 ps (300 ps on buffer and gate pins)
+port registers from the mean        within 0.4 ns                  within 0.4 ns
+sink transition                     at most 120 ps                 at most 120 ps
+buffer and gate pin transition      at most 300 ps                 at most 300 ps
 SRAM clock lead                     0.8 to 1.1 ns (R5)             none
-=================================== ============================== ==============================
+=================================== ============================== ==================================
 
-Sign-off holds clock slew to 150 ps at the typical corner and port registers to 0.5 ns. The margins above cover the difference between the estimates and the extracted layout, which read up to 0.2 ns of skew and 100 ps of slew apart on the last routed build.
+Port registers are held at slow, fast and typical, in both modes. Sign-off holds clock slew to 150 ps at the typical corner and port registers to 0.5 ns, and the margins above were set to cover the difference between the tree's estimates and the extracted layout. On the release 1.1 layout that difference was larger than planned: register skew grew from 0.52 to 0.63 ns on ``clk_core`` and from 0.30 to 0.68 ns on ``clk_fabric``, and sink slew at slow from 100 to 202 ps (Release build run record).
 
 The builder (``clock_tree_synthesis``) clusters the sinks in groups of at most 8, the kit's fanout limit, within 60 um, and buffers the trunk every 100 um with ``sg13g2_buf_4`` to ``sg13g2_buf_16``. The builder leaves four kinds of net that miss the slew target, so the tree stage buffers them afterwards:
 

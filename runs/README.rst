@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. CI (``.ci/run`` on a clean checkout of 6fb2a16, with an empty HOME) took 8 min 14 s. Slack is at the slow corner (setup) and the fast corner (hold), with the flow's own parasitics up to global route and extracted ones after it. Overflow is the global route's total, DRC the detailed router's count, and area the standard-cell area with the placement utilization over the core.
+Each row is one run of the flow that decided something. CI (``.ci/run`` on a clean checkout of 2c0e01a, with an empty HOME) took 17 min 10 s, 9 minutes of it in ``make stages``. Slack is at the slow corner (setup) and the fast corner (hold), with the flow's own parasitics up to global route and extracted ones after it. Overflow is the global route's total, DRC the detailed router's count, and area the standard-cell area with the placement utilization over the core.
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +169,39 @@ Each row is one run of the flow that decided something. CI (``.ci/run`` on a cle
      - 0
      - 0
      - 47,900 synthesized cells, 1.40 mm2, 71%
+   * - clock-tree trial F4 (``clock_trees.rst``)
+     - 21b989f
+     - clock trees and repair
+     - -0.316
+     - -0.730
+     - +0.039
+     - 
+     - 
+     - 883 hold buffers at the tree
+   * - release 1.1 pre-release, clock tree (``release.rst``)
+     - 21b989f
+     - clock trees and repair
+     - +0.008
+     - 0.000
+     - +0.031
+     - 
+     - 
+     - 762 hold buffers at the tree
+   * - release 1.1 pre-release, global route
+     - 21b989f
+     - global route and repair
+     - -0.113
+     - -0.340
+     - -0.129
+     - 0
+     - 
+     - 
+   * - release 1.1 pre-release, sign-off
+     - d3582ee
+     - two repair passes, fill, GDS, whole sign-off (FAIL)
+     - -0.023
+     - -0.023
+     - +0.038
+     - 0
+     - 0
+     - 48,007 synthesized cells, 1.41 mm2, 72%

@@ -1,6 +1,111 @@
 Release build
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 carries the new clock-tree stage (``clock_trees.rst``), the post-route repair passes that work from the violations they read (``eco_stage.rst``), the BIST enables placed beside their SRAMs, the BIST boundary fix in the RTL and the derated hand-off models. Three builds of the same flow were made, each ``make signoff`` with an empty build folder, at 4 threads a tool and 8 cores for the sign-off command:
+
+============ ========================================================== ============================================================
+build        checkout                                                   purpose
+============ ========================================================== ============================================================
+pre-release  21b989f, brought to d3582ee before its repair stages ran   first build of the new tree; views and the pending list
+run A        clean checkout of d3582ee                                  release run of the flow as the pre-release ran it
+run B        clean checkout of ece5f36 (views and pending list added)   release run with the views it must reproduce committed
+============ ========================================================== ============================================================
+
+The commits between 21b989f and d3582ee changed only the repair stages and documents, and the pre-release took them before those stages ran, so its inputs equal a clean build of d3582ee. Run A confirmed this up to global route, where its database and reports were bit-identical to the pre-release's. The pre-release stopped once at the first repair pass, whose report parser did not know a fanout line without a slack column (``FLW-0864``). The parser was fixed (d3582ee) and make carried on from the routed database.
+
+Stages of the pre-release
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================ ========== ============ ============ ============ ==========
+stage                        minutes    setup WNS    setup TNS    hold WNS     overflow
+============================ ========== ============ ============ ============ ==========
+synthesis to placement       9          
+clock trees and repair       17         +0.008       0.000        +0.031
+global route and repair      8          -0.113       -0.340       -0.129       0
+detailed route               30                                                0 DRC
+first repair pass            37         -0.054       -0.054       +0.038
+second repair pass           25         -0.024       -0.024       +0.038
+final, GDS and views         6
+sign-off command             32
+============================ ========== ============ ============ ============ ==========
+
+Slack is at the slow corner (setup) and the fast corner (hold), on the flow's estimates up to global route and on the stages' own extraction after it. The first repair pass took 115 violations (1 setup endpoint, 103 hold endpoints, 7 slew and 4 capacitance pins) to 12, with 260 cells added. The second took the 12 to 1, upsizing 8 loaded registers and buffering 3 slow nets, and warned of the one it left::
+
+    [INFO FLW-0853] 8 sg13g2_sdfrbpq_1 registers loaded over 90% of their limit take sg13g2_sdfrbpq_2.
+    [INFO FLW-0854] _38015_: slew 2.61 over 2.51, repair_net at 178 um added 1 buffers.
+    [WARNING FLW-0865] Repair pass 2: 1 violations remain after the last pass (12 before it).
+    [INFO FLW-0863] Pass 2 converged: 12 violations before, 1 after.
+
+The one left is the register-bus read path from ``s_axil_araddr[6]`` to ``u_regfile.s_axil_rdata[12]``, 0.024 ns short. The pass repairs setup by sizing and pin swaps only, and this path had no cell left to size.
+
+Sign-off of the pre-release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off run gave SIGNOFF FAIL with 27 checks passed::
+
+    FAIL  rebuilt      0 of 3 items passed
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/slow_1p08V_125C: -0.023361 ns (at least 0), s_axil_araddr[6] to u_regfile.s_axil_rdata[12]_reg/D; 1 of 16606 endpoints miss
+    FAIL  clocks       14 of 18 items passed
+            fail pending/port_skew/func/slow_1p08V_125C/clk_core: nothing fails under the pending row ...: remove the row
+            fail pending/port_skew/func/slow_1p08V_125C/clk_fabric: nothing fails under the pending row ...: remove the row
+            fail slew/func/typ_1p20V_25C: 160.96 ps (at most 150), gen_lane[0].u_lane.u_vaccum.write_data[19]_reg/CLK; 9 of 7919 pins over
+    PASS  drc          3 of 3 items passed, 1883 s
+    SIGNOFF FAIL pompano_rsz (not signed off): 27 passed; failed: slack, clocks, rebuilt
+
+The rebuilt check compared the views of release 1.0, which its checkout still held, and both port-skew rows of the pending list had nothing left under them. The views of this build and the new pending list were committed afterwards (e5a5238, ece5f36), so run B starts from them. The real misses are the setup path above and clock slew at typical on 9 pins.
+
+=============================== ======================== ========================================================
+figure                          release 1.0 (run E)      pre-release
+=============================== ======================== ========================================================
+setup, slow                     +0.133 ns                -0.023 ns on one register-bus endpoint
+hold, fast                      +0.018 ns                +0.038 ns
+slew, capacitance, fanout       met                      met (worst capacitance 299.6 fF of 300)
+port skew, slow                 0.569 / 0.560 ns         0.256 ns ``clk_core``, 0.460 ns ``clk_fabric`` (limit 0.5)
+port skew, typical and fast     0.40 / 0.48, 0.33 / 0.42 0.159 / 0.348 ns, 0.130 / 0.272 ns
+clock slew, typical             287 ps on 29 pins        161 ps on 9 pins
+register skew, slow             1.193 / 0.732 ns         0.634 / 0.679 ns (``check_clocks.tcl``)
+static drop                     0.13% VDD, 0.12% VSS     0.34% VDD, 0.12% VSS
+power, workload, typical        35.1 mW                  37.9 mW
+coverage                        99.56% / 98.3%           100% lines, 98.6% branches
+mutants                         26/30, 19/20             26/30, 19/20
+DRC, LVS                        clean                    clean (862 rules)
+=============================== ======================== ========================================================
+
+The project's own checks on the pre-release: ``check_sram_hold.tcl``, ``check_gds_layers.py`` (no TopMetal2 shape), the slice report (1,142 registers, none over 8 um), ``make xprop``, ``make scan-shift`` (8 chains, 1,107 to 1,108 and 634 flops) and ``make views-check`` with its five self-tests passed. ``check_clocks.tcl`` failed 9 times on its own targets, which are tighter than sign-off's (extracted, slow corner unless named)::
+
+    slow  sink    7923      150    201.7     15  gen_lane[0].u_lane.u_vaccum.write_data[19]_reg/CLK
+    typ   sink    7923      150    161.0      9  gen_lane[0].u_lane.u_vaccum.write_data[19]_reg/CLK
+    slow  tree    6655      300    410.9      9  gen_lane[0].u_lane.u_vaccum.u_port_gate.u_cell/CLK
+    clk_core   slow    6649    3.279    3.519    3.913    0.634
+    clk_fabric slow    1270    3.657    3.876    4.336    0.679
+    slow  clk_fabric 3.869 clk_core 3.536 gap -0.333 ns, worst hold fabric to core 0.462 ns
+    gen_lane[0].u_lane.u_vaccum.u_column_sums.u_macro             1.100      0.511
+
+Register skew is 0.634 ns on ``clk_core`` and 0.679 ns on ``clk_fabric`` against the tree's target of 0.6, the R6 gap -0.333 ns against 0.3 at slow (the fast corner's is -0.090 ns), and one SRAM lead sits on the top of its range. Every item moved from the tree's estimate towards a later and slower tree after routing (``clock_trees.rst``).
+
+Worst path of each kind in ``func``, from the sign-off run::
+
+    recovery/func/slow_1p08V_125C      1.6077 ns, u_core_reset.stage2_reg/Q to gen_lane[1].u_lane.u_pack.read_pointer[0]_reg/RESET_B
+    setup/func/slow_1p08V_125C         -0.023361 ns, s_axil_araddr[6] to u_regfile.s_axil_rdata[12]_reg/D
+    output_setup/func/slow_1p08V_125C  2.3642 ns, u_bist_if.bist_dout[42]_reg/Q to bist_dout[42]
+    hold/func/slow_1p08V_125C          0.086567 ns, gen_lane[0].u_lane.u_rowbuf.write_data[18]_reg/Q to gen_lane[0].u_lane.u_rowbuf.u_row_buffer.u_macro/A_DIN
+    output_hold/func/slow_1p08V_125C   0.46509 ns, u_regfile.s_axil_bvalid_reg/Q to s_axil_bvalid
+    setup/func/fast_1p32V_m40C         2.297 ns, m_axis_tready to u_axis_out.output_word[34]_reg/D
+    hold/func/fast_1p32V_m40C          0.037538 ns, gen_lane[0].u_lane.u_ctrl.lane_data[33]_reg/Q to u_axis_in.beat_data[28]_reg/SCD
+    output_hold/func/fast_1p32V_m40C   0.16991 ns, u_regfile.s_axil_bvalid_reg/Q to s_axil_bvalid
+
+Runs A and B
+~~~~~~~~~~~~
+
+Run A started at 01:55 and run B at 03:35, both from empty build folders. Neither had finished when this record was written.
+
+Release 1.0
+-----------
+
 The release build is ``make signoff`` from a clean checkout with an empty build folder. It started at commit 818a137, which holds every change of this round: the registered root-gate enable and one BIST stage per lane in the RTL, the fitted estimate RC, the south band closed to global placement, the chain ends near the mean clock, the clock fanout split, the rebuffer-chain cleanup and the first repair stage on the routed layout. The build ran to GDS and views in 72 minutes at 4 threads a tool.
 
 The checkout then moved forward four times, and each time ``make signoff`` was run again in it, which redid only the stages whose scripts had changed. No earlier stage's inputs changed, so a clean build of the last commit gives the same databases. Two clean builds of 818a137 gave bit-identical placement databases, and the committed views built from the second one passed sign-off's rebuilt check on this build.
@@ -18,18 +123,18 @@ b8c0301     views rebuilt from a build of 311769e                               
 The first stop came from ``insert_buffer``, which gave five of the tree stage's split buffers and their nets the same name (``Cannot add cell `\clock_split24865' because a signal with the same name was already created``). The second came from the second pass's slew buffer. It was given the driver pin to move instead of the far loads, so two outputs shared the new net and the loads were left undriven. Static timing and LVS passed on that layout, while gate-level simulation (lane 0's first words wrong in every run) and the RTL comparison (``pending_bank[126]`` and ``output_word[3]``) caught it. The third stop was the rebuilt check, which found the committed Liberty models 1 to 2% off on 36 port arcs, because they had been written from the miswired build. The views of a second build of 311769e were byte-identical to this build's, and were committed.
 
 Stages
-------
+~~~~~~
 
 ============================ ========== ============ ============ ============ ==========
 stage                        minutes    setup WNS    setup TNS    hold WNS     overflow
 ============================ ========== ============ ============ ============ ==========
 synthesis to floorplan       1
-placement and repair         3          0.000        0.000        -0.282 (ideal)
+placement and repair         3          0.000        0.000        -0.282 ideal
 clock trees and repair       5          +0.007       0.000        +0.040
 global route and repair      2          -0.033       -0.103       -0.209       0
 detailed route               33                                                0 DRC
 first repair pass            25         -0.208       -0.208       +0.017
-second repair pass           22  +0.132  0.000        +0.018
+second repair pass           22         +0.132       0.000        +0.018
 ============================ ========== ============ ============ ============ ==========
 
 Slack is at the slow corner (setup) and the fast corner (hold), on the flow's estimates up to global route and on extraction after it. Global route repairs no hold, so its hold figure is before any hold buffer after the tree stage's. The synthesized netlist has 47,920 cells and 1,051,205 um2, and the design area after fill is 1.40 mm2 (71% of the core).
@@ -52,7 +157,7 @@ The first repair pass (``reports/eco.rpt``) added 672 cells (two slew buffers, t
     run time 22 min
 
 Sign-off
---------
+~~~~~~~~
 
 Run A, on the first repair pass (commit 81cb5d5), gave SIGNOFF OPEN with 27 checks passed. Its open items were setup (-0.208 ns on the ``A_MEN`` path), 3 slew and 8 capacitance pins at slow, and the three clock misses below. Its longest check was DRC, at 31 minutes with 8 cores, and the whole ``make signoff`` step from the final stage to the last project check took 37 minutes.
 
@@ -84,7 +189,7 @@ mutants                     26 of 30 (2 proved equivalent), control 19 of 20
 =========================== ================================================================
 
 Report excerpts
----------------
+~~~~~~~~~~~~~~~
 
 Worst path of each kind in ``func``, from the sign-off run::
 
@@ -137,7 +242,7 @@ Clock trees on the final layout, from ``check_clocks.tcl`` (``reports/check_cloc
     check_clocks: 4 failures
 
 Project checks
---------------
+~~~~~~~~~~~~~~
 
 Every project check ran in the same ``make signoff``. ``make`` ends with an error because ``check_clocks.tcl`` fails, on the same clock items as sign-off (48 clock pins over 150 ps at slow on the extracted final layout, and port registers 0.569 and 0.562 ns from the mean at slow). The rest pass:
 
@@ -155,6 +260,6 @@ check                           result
 =============================== ===============================================================
 
 What is open
-------------
+~~~~~~~~~~~~
 
 The three clock items of ``signoff/pending``, with the causes given in the release notes. Neither repair pass touches the clock tree, so they need a new tree stage and a full rebuild.

@@ -4,40 +4,40 @@ Pompano-RSZ is a multi-ROI crop-and-resize engine for an industrial smart-camera
 
 ![Routed layout](doc/layout.png)
 
-**Status: not signed off.** Release 1.0 (`doc/release_notes.rst`) is the release build of commit b8c0301, started clean at 818a137 and carried forward in the same checkout through four commits that left every earlier stage's inputs unchanged (`runs/release.rst`). Its one whole `make signoff` run gave **SIGNOFF OPEN**: every check of the sign-off command passed except the clock checks, whose three misses stand in `signoff/pending` (port-register skew at slow on both clocks, and clock slew at typical). The project's own checks passed apart from `check_clocks.tcl`, which fails on the same clock misses. The RTL is frozen at commit f7381d9, and every later RTL change names its reason in its commit.
+**Status: not signed off.** Release 1.1 (`doc/release_notes.rst`) is the layout built by the flow of commit d3582ee with the RTL of 55e44ca. Its sign-off gave two misses, which stand in `signoff/pending`: one register-bus setup path 0.023 ns short at slow, and clock slew at typical of 161 ps on 9 of 7,919 clock pins against 150. Every other check of the sign-off command passed, port-register skew included. The project's own checks passed apart from `check_clocks.tcl`, which also holds register skew, the clk_fabric balance and the SRAM lead to the tree's tighter targets. The figures below come from the pre-release build of that flow (`runs/release.rst`); the clean release run of d3582ee had not finished when they were written. The RTL is frozen at commit f7381d9, and every later RTL change names its reason in its commit.
 
 ## Targets and results
 
-Figures are from the release build of b8c0301 and its sign-off run, unless the row names another run.
+Figures are from the release 1.1 build and its sign-off run (`runs/release.rst`), unless the row names another run.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, setup at slow (1.08 V, 125 C) | 7.5 ns, slack at least 0 | +0.133 ns, met at every corner | sign-off slack |
-| hold at fast (1.32 V, -40 C) and every corner | slack at least 0 | +0.018 ns at fast, met at every corner | sign-off slack |
-| fabric clock | 15 ns | met at every corner | sign-off slack |
+| core clock, setup at slow (1.08 V, 125 C) | 7.5 ns, slack at least 0 | met; the design's one setup miss is on the fabric clock, below | sign-off slack |
+| hold at fast (1.32 V, -40 C) and every corner | slack at least 0 | +0.038 ns at fast, met at every corner | sign-off slack |
+| fabric clock | 15 ns | **-0.023 ns** on one endpoint, `s_axil_araddr[6]` to `u_regfile.s_axil_rdata[12]` at slow (open); met at typical and fast | sign-off slack |
 | scan shift | 40 ns, both modes timed | met | sign-off slack |
 | uncertainty, OCV | 0.23 / 0.05 ns, 5% derates | in the constraints, sdc check passes | sign-off sdc |
 | port budgets | ISP 3.4, DMA 3.8, AXI4-Lite 6.0, BIST 3.0 ns | in the constraints at the mean clock arrival, met | sign-off slack |
-| port-register skew | 0.5 ns | **0.569 ns** clk_core, **0.560 ns** clk_fabric at slow (open); 0.40 and 0.48 ns at typical, 0.33 and 0.42 ns at fast | sign-off clocks |
-| clock slew at typical | 150 ps | **287 ps** on 29 clock pins of lane 0's settings and accumulator registers (open) | sign-off clocks |
+| port-register skew | 0.5 ns | 0.256 ns clk_core, 0.460 ns clk_fabric at slow; 0.16 and 0.35 ns at typical, 0.13 and 0.27 ns at fast | sign-off clocks |
+| clock slew at typical | 150 ps | **161 ps** on 9 clock pins of lane 0's accumulator write-data registers (open) | sign-off clocks |
 | slew, capacitance, fanout | kit limits, fanout 8 | met | sign-off electrical |
-| clk_fabric balance (R6) | within 0.3 ns | -0.165 ns slow, -0.017 ns fast | `check_clocks.tcl` |
-| SRAM clock lead (R5) | about 0.9 ns at slow | 0.85 to 1.14 ns, no SRAM input hold miss | `check_clocks.tcl`, `check_sram_hold.tcl` |
+| clk_fabric balance (R6) | within 0.3 ns | **-0.333 ns** slow (missed), -0.090 ns fast | `check_clocks.tcl` |
+| SRAM clock lead (R5) | 0.8 to 1.1 ns at slow | 1.00 to 1.10 ns, no SRAM input hold miss | `check_clocks.tcl`, `check_sram_hold.tcl` |
 | outline | frozen 2019.90 x 1009.95 um (goal 2,039,000 to 2,041,000 um2) | 2,040,048 um2, 2:1, long edge north | sign-off goals, floorplan check |
-| placed cells | about 31,000 planned; the synthesized netlist within 93,000 | 47,900 synthesized cells (buffers and ties aside); design area 1.40 mm2, 71% of the core | sign-off size, final log |
+| placed cells | about 31,000 planned; the synthesized netlist within 93,000 | 48,007 synthesized cells (buffers and ties aside); design area 1.41 mm2, 72% of the core | sign-off size, final log |
 | routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | no net above Metal5, no TopMetal2 shape | sign-off routing, `check_gds_layers.py` |
-| static IR drop | 3% per rail | 0.13% VDD, 0.12% VSS | sign-off ir |
-| slice placement | within 8 um after routing | 1,140 registers, worst 4.98 um | `slice_report.py` |
+| static IR drop | 3% per rail | 0.34% VDD, 0.12% VSS | sign-off ir |
+| slice placement | within 8 um after routing | 1,142 registers (the BIST enables included), worst 4.98 um | `slice_report.py` |
 | throughput | 2 pixels a cycle | 2.0 | sign-off goals (bench workload) |
-| power | (recorded) | 35.1 mW on the workload, typical corner | sign-off power |
-| bench, coverage, mutants | pass, 90%, 85% and 70% | 16 of 16 items; lines 99.56%, branches 98.3%; 26 of 30 and 19 of 20 | sign-off bench, coverage, mutants |
+| power | (recorded) | 37.9 mW on the workload, typical corner | sign-off power |
+| bench, coverage, mutants | pass, 90%, 85% and 70% | 16 of 16 items; lines 100%, branches 98.6%; 26 of 30 and 19 of 20 | sign-off bench, coverage, mutants |
 | gate-level simulation | every run, synthesized and final | pass | sign-off gatesim |
 | equivalence | final to synthesized, and to the RTL | pass | sign-off equiv and rtl |
 | clock-domain crossings | every crossing synchronized | pass | sign-off crossings |
 | DRC and LVS | kit decks, no waiver | DRC clean (862 rules), LVS clean | sign-off drc and lvs |
 | scan | every chain shifts | 8 chains (1,107 to 1,108 and 634 flops) | `make scan-shift` |
 | reset | no control output unknown after reset | pass | `make xprop` |
-| hand-off views | read back by their consumers | pass, models with their derate commands within 0.5 ps of the block's derated port timing | `make views-check`, sign-off rebuilt |
+| hand-off views | read back by their consumers | pass; models with their derate commands within 5 ps of the block's derated port timing | `make views-check`, sign-off rebuilt |
 
 Open items and their causes are in `signoff/pending`, `runs/release.rst` and `doc/release_notes.rst`. The timing figures rest on the kit's Liberty models of the SRAMs at each corner.
 
@@ -49,7 +49,7 @@ Open items and their causes are in `signoff/pending`, `runs/release.rst` and `do
 | `doc/interface.rst` | ports, registers, ordering rules, resets and BIST, enough to verify from |
 | `doc/design_review.rst` | the review findings, their fixes and the tests or runs that cover them |
 | `doc/integration.rst` | placement, supplies, clocks, budgets, views and test for the chip team |
-| `doc/release_notes.rst` | release 1.0: its commit, its sign-off state and the hand-off set |
+| `doc/release_notes.rst` | releases 1.1 and 1.0: commit, sign-off state, changes and the hand-off set |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tb/README.rst` | what each testbench run checks |
 
