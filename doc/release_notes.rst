@@ -4,9 +4,9 @@ Pompano-RSZ release notes
 Release 1.1
 -----------
 
-Release 1.1 is the hard macro built by the flow of commit d3582ee (RTL of commit 55e44ca, two lanes, four SRAMs, 2019.90 x 1009.95 um in IHP SG13G2). Its release run is the clean ``make signoff`` of d3582ee (run A in ``runs/release.rst``). The figures here come from the pre-release build of the same flow, whose databases run A reproduced bit for bit up to global route; run A had not finished when these notes were written.
+Release 1.1 is the hard macro built by the flow of commit d3582ee (RTL of commit 55e44ca, two lanes, four SRAMs, 2019.90 x 1009.95 um in IHP SG13G2). Its release run is run A in ``runs/release.rst``, the clean ``make signoff`` of d3582ee, which took 2 h 34 min and gave the same databases, views and figures as the pre-release build of that flow. The commits after d3582ee change only the committed views, the pending list and documents. The views committed in e5a5238 are the ones run A built, byte for byte, but run A compared the views of release 1.0 that its checkout held, so its rebuilt check failed, as did two pending rows for port skew that nothing failed under any more. Its sign-off verdict is therefore SIGNOFF FAIL (27 checks passed; slack, clocks and rebuilt failed).
 
-**Release 1.1 is not signed off.** Its sign-off gave the two misses below, and every other check of the sign-off command passed, among them hold (+0.038 ns at fast), slew, capacitance and fanout, port-register skew (0.460 ns worst, against 0.5), DRC, LVS, equivalence, gate-level simulation, crossings, power and IR drop. ``signoff run --release`` was not run on it.
+**Release 1.1 is not signed off.** Its sign-off gave the two misses below, besides the rebuilt and pending-row failures of its checkout, and every other check of the sign-off command passed, among them hold (+0.038 ns at fast), slew, capacitance and fanout, port-register skew (0.460 ns worst, against 0.5), DRC, LVS, equivalence, gate-level simulation, crossings, power and IR drop. ``signoff run --release`` was not run on it.
 
 Changes from 1.0
 ~~~~~~~~~~~~~~~~

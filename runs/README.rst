@@ -205,3 +205,21 @@ Each row is one run of the flow that decided something. CI (``.ci/run`` on a cle
      - 0
      - 0
      - 48,007 synthesized cells, 1.41 mm2, 72%
+   * - release 1.1, run A (``release.rst``)
+     - d3582ee
+     - clean build, two repair passes, fill, GDS, whole sign-off (FAIL)
+     - -0.023
+     - -0.023
+     - +0.038
+     - 0
+     - 0
+     - 48,007 synthesized cells, 1.41 mm2, 72%
+   * - release 1.1, run B (``release.rst``)
+     - ece5f36
+     - stopped in detailed routing (session time)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 

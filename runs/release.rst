@@ -101,7 +101,20 @@ Worst path of each kind in ``func``, from the sign-off run::
 Runs A and B
 ~~~~~~~~~~~~
 
-Run A started at 01:55 and run B at 03:35, both from empty build folders. Neither had finished when this record was written.
+Run A, ``make signoff`` in a clean checkout of d3582ee with an empty build folder, is the release run of release 1.1. It took 2 h 34 min. Its final database, views and reports are bit-identical to the pre-release's, and so is its sign-off::
+
+    FAIL  rebuilt      0 of 3 items passed
+            fail views/pompano_rsz_slow.lib: 1886 entries differ from build/pompano_rsz/views/pompano_rsz_slow.lib: ...
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/slow_1p08V_125C: -0.023361 ns (at least 0), s_axil_araddr[6] to u_regfile.s_axil_rdata[12]_reg/D; 1 of 16606 endpoints miss
+    FAIL  clocks       14 of 18 items passed
+            fail slew/func/typ_1p20V_25C: 160.96 ps (at most 150), gen_lane[0].u_lane.u_vaccum.write_data[19]_reg/CLK; 9 of 7919 pins over
+    PASS  drc          3 of 3 items passed, 1788 s
+    SIGNOFF FAIL pompano_rsz (not signed off): 27 passed; failed: slack, clocks, rebuilt; not applicable: frozen, levels, faults, record
+
+``--record`` wrote ``runs/signoff.csv`` in its checkout, and that file is committed. Every project check gave the same result as on the pre-release: ``check_clocks.tcl`` fails 9 times, the others pass. The views committed in e5a5238 are byte-identical to the views that run A built, so its rebuilt failure is the stale views of its own checkout and not a difference in the build.
+
+Run B started from a clean checkout of ece5f36, which holds those views and the corrected pending list, so that its rebuilt check and pending rows would match. It would have finished at about 06:10, too late to record it in the session, and it was stopped in detailed routing after 46 minutes. A ``make signoff`` of ece5f36 or later is therefore the next release run, and it should give SIGNOFF OPEN on the two pending items.
 
 Release 1.0
 -----------

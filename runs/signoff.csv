@@ -2,16 +2,16 @@ name,figure,value
 pompano_rsz,bench_input_pixels_per_cycle,2
 pompano_rsz,bench_workload_end_ns,231952
 pompano_rsz,bench_workload_start_ns,1545
-pompano_rsz,cell_area_um2,1.1217e+06
+pompano_rsz,cell_area_um2,1.12873e+06
 pompano_rsz,core_area_um2,1.97426e+06
 pompano_rsz,die_area_um2,2.04e+06
 pompano_rsz,excepted_endpoints,8
 pompano_rsz,exceptions,8
-pompano_rsz,hold_slack_ns,0.017904
+pompano_rsz,hold_slack_ns,0.037533
 pompano_rsz,max_delays_ns,7.5
 pompano_rsz,period_ns,7.5
-pompano_rsz,power_mw,35.0988
-pompano_rsz,setup_slack_ns,0.133438
-pompano_rsz,synth_cells,47916
+pompano_rsz,power_mw,37.9079
+pompano_rsz,setup_slack_ns,-0.023361
+pompano_rsz,synth_cells,48007
 pompano_rsz,timed_endpoints,34465
-pompano_rsz,wire_length_um,3.22664e+06
+pompano_rsz,wire_length_um,3.2936e+06

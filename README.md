@@ -4,7 +4,7 @@ Pompano-RSZ is a multi-ROI crop-and-resize engine for an industrial smart-camera
 
 ![Routed layout](doc/layout.png)
 
-**Status: not signed off.** Release 1.1 (`doc/release_notes.rst`) is the layout built by the flow of commit d3582ee with the RTL of 55e44ca. Its sign-off gave two misses, which stand in `signoff/pending`: one register-bus setup path 0.023 ns short at slow, and clock slew at typical of 161 ps on 9 of 7,919 clock pins against 150. Every other check of the sign-off command passed, port-register skew included. The project's own checks passed apart from `check_clocks.tcl`, which also holds register skew, the clk_fabric balance and the SRAM lead to the tree's tighter targets. The figures below come from the pre-release build of that flow (`runs/release.rst`); the clean release run of d3582ee had not finished when they were written. The RTL is frozen at commit f7381d9, and every later RTL change names its reason in its commit.
+**Status: not signed off.** Release 1.1 (`doc/release_notes.rst`) is the layout built by the flow of commit d3582ee with the RTL of 55e44ca. Its sign-off gave two misses, which stand in `signoff/pending`: one register-bus setup path 0.023 ns short at slow, and clock slew at typical of 161 ps on 9 of 7,919 clock pins against 150. Every other check of the sign-off command passed, port-register skew included, apart from two failures that its checkout's stale files caused (below). The project's own checks passed apart from `check_clocks.tcl`, which also holds register skew, the clk_fabric balance and the SRAM lead to the tree's tighter targets. The figures are those of run A, the clean `make signoff` of d3582ee (`runs/release.rst`), whose verdict is SIGNOFF FAIL: besides the two misses, its rebuilt check compared the views of release 1.0 left in its checkout, and two port-skew pending rows had nothing left under them. The views committed since are byte-identical to the ones run A built, and the pending list is updated. The RTL is frozen at commit f7381d9, and every later RTL change names its reason in its commit.
 
 ## Targets and results
 
