@@ -91,13 +91,43 @@ stages: $(RTL_FILES) $(STAGES_BENCH)
 	grep -m 1 "Assertion failed in .*u_normalize" $(STAGES)/selftest.log
 	@echo "stages: passes, and fails with the normalizer's stage count one too high"
 
+# AXI4-Lite latency and channel checks, and their self-test on a copy of the register file
+# without the read-address register, where the read word follows ARADDR one cycle after
+# the handshake. Both builds run side by side, and at -O0 because they are used once.
+REGFILE := build/regfile_latency
+REGFILE_VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+  --top-module pompano_rsz_tb -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+.PHONY: regfile-latency
+regfile-latency: $(RTL_FILES) $(STAGES_BENCH)
+	rm -rf $(REGFILE)
+	mkdir -p $(REGFILE)/rtl
+	cp $(RTL_FILES) $(REGFILE)/rtl/
+	sed -i -e 's/^      read_address <= s_axil_araddr\[11:2\];$$//' \
+	  -e 's/^  logic \[11:2\] read_address;$$/&\n  assign read_address = s_axil_araddr[11:2];/' $(REGFILE)/rtl/rsz_regfile.sv
+	grep -q "^  assign read_address = s_axil_araddr\[11:2\];$$" $(REGFILE)/rtl/rsz_regfile.sv
+	! grep -q "read_address <=" $(REGFILE)/rtl/rsz_regfile.sv
+	$(REGFILE_VERILATOR) -Mdir $(REGFILE)/check $(STAGES_MODELS) $(RTL_FILES) $(STAGES_BENCH) \
+	  > $(REGFILE)/check_build.log 2>&1 & check=$$!; \
+	$(REGFILE_VERILATOR) -Mdir $(REGFILE)/selftest $(STAGES_MODELS) $(addprefix $(REGFILE)/rtl/,$(notdir $(RTL_FILES))) \
+	  $(STAGES_BENCH) > $(REGFILE)/selftest_build.log 2>&1 & selftest=$$!; \
+	wait $$check; check_status=$$?; wait $$selftest; selftest_status=$$?; \
+	test $$check_status -eq 0 -a $$selftest_status -eq 0
+	$(REGFILE)/check/Vpompano_rsz_tb +test=axil > $(REGFILE)/check.log 2>&1
+	! grep -q "Assertion failed" $(REGFILE)/check.log
+	grep -qx "BENCH PASS" $(REGFILE)/check.log
+	$(REGFILE)/selftest/Vpompano_rsz_tb +test=axil > $(REGFILE)/selftest.log 2>&1 || true
+	grep -qx "BENCH FAIL" $(REGFILE)/selftest.log || grep -q "Assertion failed" $(REGFILE)/selftest.log
+	grep -m 1 "^ERROR\|Assertion failed" $(REGFILE)/selftest.log
+	@echo "regfile-latency: passes, and fails with the read address taken a cycle after the handshake"
+
 # Landing checks
 SIGNOFF_CONFIG := signoff/pompano_rsz.toml
 PLACED := $(BUILD)/3_3_scan.odb
 CHECK_CASES := pins orientation keepout chain outline
 
 .PHONY: test model-test function place-gate early floorplan-check
-test: model-test xprop stages function place-gate early floorplan-check
+test: model-test xprop stages regfile-latency function place-gate early floorplan-check
 	@echo "1 passed, 0 failed: landing checks"
 
 model-test:

@@ -58,7 +58,7 @@ ISP stream inputs               3.4 ns input                    straight to regi
 ``s_axis_tready``               3.4 ns output                   from a register
 DMA stream outputs              3.8 ns output                   from registers
 ``m_axis_tready``               3.8 ns input                    the output register and its skid buffer only
-AXI4-Lite inputs and outputs    6.0 ns of 15 ns                 address decode into registers
+AXI4-Lite inputs and outputs    6.0 ns of 15 ns                 registers and handshake logic
 BIST inputs and ``bist_dout``   3.0 ns                          registers (``bist_en`` also wakes each lane's root gate)
 scan ports and controls         3.0 ns (6.0 ns on chains 6, 7)  chain ends are registers
 =============================== =============================== =======================================================

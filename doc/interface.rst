@@ -208,7 +208,7 @@ The sticky bits are set by the lane's events and cleared by writing 1 to them. `
 Access order
 ~~~~~~~~~~~~
 
-A write is taken when ``awvalid`` and ``wvalid`` are both high and the slave is idle, and its response follows in the next cycle. A read is taken when ``arvalid`` is high and no read response is waiting, and its data follows in the next cycle. A read and a write accepted in the same cycle to one address return the value from before the write. One write and one read may be outstanding, each until its response is taken.
+The write address and the write data are taken independently. Each is taken when its valid is high, the slave holds no earlier one and no write response is waiting. A read is taken when ``arvalid`` is high and no read is in progress. Every access is registered before it acts. With the handshake at rising edge E (for a write, the later of the address and data handshakes), the write is made, or ``rdata`` is loaded, at E+1, and ``bvalid`` or ``rvalid`` is high from just after E+1, so the response is taken at E+2 at the earliest. ``arready`` stays low from its handshake until the read response is taken, and ``awready`` and ``wready`` stay low from theirs until the write response is taken, so each direction completes at most one access every three fabric cycles. A read and a write accepted in the same cycle to one address return the value from before the write, and a read accepted at a later edge returns the new value. One write and one read may be outstanding, each until its response is taken.
 
 Resets
 ------
@@ -223,7 +223,7 @@ rst_fabric_n   4 clk_fabric cycles          registers return to the reset values
 both           4 clk_fabric cycles          as after power-up
 ============== ============================ ================================================================================
 
-The lengths cover the two-flop synchronizer and the one cycle that the registers reset through their D input need, and a fabric reset of that length is seen by the core's reload logic. A reset takes effect two cycles of its clock after the input falls and ends two cycles after it rises. While the logic behind a port is in reset, the port accepts nothing: ``s_axis_tready``, ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low and ``m_axis_tvalid`` is low. A core reset cuts a tensor that is being delivered, so the DMA must drop an unfinished tensor on each TDEST after it. A fabric reset drops a pending AXI4-Lite response. The first transfer after a reset is accepted at the fourth rising edge of the clock after the reset input rises, at the earliest (two synchronizer stages, then the ready register).
+The lengths cover the two-flop synchronizer and the one cycle that the registers reset through their D input need, and a fabric reset of that length is seen by the core's reload logic. A reset takes effect two cycles of its clock after the input falls and ends two cycles after it rises. While the logic behind a port is in reset, the port accepts nothing: ``s_axis_tready``, ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low and ``m_axis_tvalid`` is low. A core reset cuts a tensor that is being delivered, so the DMA must drop an unfinished tensor on each TDEST after it. A fabric reset drops every AXI4-Lite access that was taken and not yet answered, and its response. The first transfer after a reset is accepted at the fourth rising edge of the clock after the reset input rises, at the earliest (two synchronizer stages, then the ready register).
 
 BIST
 ----

@@ -147,7 +147,9 @@ module rsz_regfile #(
     return merged;
   endfunction
 
-  // Write address and data, each held when it arrives before the other
+  // Write address and data
+  // Both are registered before the write acts, so the die-wide decode to the lanes' settings
+  // registers starts from flops and not from the port's input budget.
   logic        address_taken;
   logic        data_taken;
   logic        address_held;
@@ -156,23 +158,16 @@ module rsz_regfile #(
   logic        data_held_next;
   logic        write_fire;
   logic        response_next;
-  logic [11:2] held_address;
-  logic [31:0] held_data;
-  logic [3:0]  held_strobe;
   logic [11:2] write_address;
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
 
   assign address_taken     = s_axil_awvalid & s_axil_awready;
   assign data_taken        = s_axil_wvalid & s_axil_wready;
-  assign write_fire        = (address_held | address_taken) & (data_held | data_taken);
-  assign address_held_next = (address_held | address_taken) & !write_fire;
-  assign data_held_next    = (data_held | data_taken) & !write_fire;
+  assign write_fire        = address_held & data_held;
+  assign address_held_next = address_taken | (address_held & !write_fire);
+  assign data_held_next    = data_taken | (data_held & !write_fire);
   assign response_next     = write_fire | (s_axil_bvalid & !s_axil_bready);
-
-  assign write_address = address_held ? held_address : s_axil_awaddr[11:2];
-  assign write_data    = data_held ? held_data : s_axil_wdata;
-  assign write_strobe  = data_held ? held_strobe : s_axil_wstrb;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -186,14 +181,14 @@ module rsz_regfile #(
 
   always_ff @(posedge clk) begin
     if (address_taken) begin
-      held_address <= s_axil_awaddr[11:2];
+      write_address <= s_axil_awaddr[11:2];
     end
   end
 
   always_ff @(posedge clk) begin
     if (data_taken) begin
-      held_data   <= s_axil_wdata;
-      held_strobe <= s_axil_wstrb;
+      write_data   <= s_axil_wdata;
+      write_strobe <= s_axil_wstrb;
     end
   end
 
@@ -213,14 +208,22 @@ module rsz_regfile #(
   assign s_axil_bresp = 2'b00;
 
   // Read address
+  // The address is registered at the handshake and the data follows a cycle later, which gives
+  // the gather from the lanes' settings registers a whole fabric period.
   logic        read_fire;
+  logic        read_pending;
   logic        read_response_next;
   logic [11:2] read_address;
   logic [31:0] read_word;
 
   assign read_fire          = s_axil_arvalid & s_axil_arready;
-  assign read_response_next = read_fire | (s_axil_rvalid & !s_axil_rready);
-  assign read_address       = s_axil_araddr[11:2];
+  assign read_response_next = read_pending | (s_axil_rvalid & !s_axil_rready);
+
+  always_ff @(posedge clk) begin
+    if (read_fire) begin
+      read_address <= s_axil_araddr[11:2];
+    end
+  end
 
   // Lanes
   logic [LANES-1:0][31:0] lane_read_word;
@@ -511,13 +514,15 @@ module rsz_regfile #(
   // Read response
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_pending   <= 1'b0;
       s_axil_arready <= 1'b0;
       s_axil_rvalid  <= 1'b0;
       s_axil_rdata   <= '0;
     end else begin
-      s_axil_arready <= !read_response_next;
+      read_pending   <= read_fire;
+      s_axil_arready <= !read_response_next & !read_fire;
       s_axil_rvalid  <= read_response_next;
-      if (read_fire) begin
+      if (read_pending) begin
         s_axil_rdata <= read_word;
       end
     end

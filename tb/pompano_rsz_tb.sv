@@ -2291,6 +2291,9 @@ module pompano_rsz_tb;
     logic [31:0] values [$];
     logic [11:0] address;
     bit          okay;
+    logic [11:0] addresses [$];
+    logic [31:0] expected [$];
+    logic [31:0] words [$];
     begin_pass(-1, 0);
 
     expect_register(ADDRESS_ID, ID_VALUE, "ID");
@@ -2386,6 +2389,46 @@ module pompano_rsz_tb;
     expect_register(lane_address(0, X_INIT), 32'h5_4321, "write with a late address");
     expect_register(lane_address(0, Y_INIT), 32'h12_3456, "write with a late response");
 
+    // Reads back to back, with ARVALID held high across the responses and RREADY always high.
+    // The writes ahead of them take turns in sending address or data first.
+    addresses.delete();
+    expected.delete();
+    for (logic [11:0] offset = CONTROL; offset <= SHIFT; offset += 4) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        value = 32'h9E37_79B9 * (32'(lane_address(lane, offset)) + 32'd1);
+        u_axil.address_delay = (addresses.size() % 3 == 1) ? 2 : 0;
+        u_axil.data_delay = (addresses.size() % 3 == 2) ? 2 : 0;
+        write_register(lane_address(lane, offset), value);
+        addresses.push_back(lane_address(lane, offset));
+        expected.push_back(settings_readback(offset, value));
+      end
+    end
+    u_axil.address_delay = 0;
+    u_axil.data_delay = 0;
+    addresses.push_back(ADDRESS_ID);
+    expected.push_back(ID_VALUE);
+    addresses.push_back(ADDRESS_LANES);
+    expected.push_back(32'(LANES));
+    addresses.push_back(12'h0FC);
+    expected.push_back(32'h0);
+    for (int pass = 0; pass < 2; pass++) begin
+      u_axil.read_stream(addresses, words, okay);
+      check_words(addresses, expected, words, "read back to back");
+      addresses.reverse();
+      expected.reverse();
+    end
+
+    // Reads with RREADY held low for several cycles after RVALID
+    for (int delay = 4; delay <= 12; delay++) begin
+      u_axil.response_delay = delay;
+      read_register(addresses[delay], data);
+      if (data !== expected[delay]) begin
+        error($sformatf("read of %03h with RREADY late by %0d cycles returns %08h, expected %08h",
+                        addresses[delay], delay, data, expected[delay]));
+      end
+    end
+    u_axil.response_delay = 0;
+
     // A read and a write taken together return the old value
     address = lane_address(LANES - 1, CROP);
     write_register(address, 32'h0111_0222);
@@ -2401,6 +2444,21 @@ module pompano_rsz_tb;
       error($sformatf("read taken with a write returns %08h, expected the old %08h", data, 32'h0111_0222));
     end
     expect_register(address, 32'h0333_0444, "after a read and write together");
+
+    // A read taken one fabric edge after a write returns the new value
+    fabric_drive();
+    fork
+      write_register(address, 32'h0555_0666);
+      begin
+        fabric_drive();
+        read_register(address, data);
+      end
+    join
+    if (u_axil.read_accept_edge != u_axil.write_accept_edge + 2) begin
+      $display("note: read taken %0d core cycles after the write", u_axil.read_accept_edge - u_axil.write_accept_edge);
+    end else if (data != 32'h0555_0666) begin
+      error($sformatf("read taken one edge after a write returns %08h, expected the new %08h", data, 32'h0555_0666));
+    end
 
     // An update stays pending until a frame start
     write_register(lane_address(LANES - 1, CONTROL), 32'h0);
@@ -2425,6 +2483,109 @@ module pompano_rsz_tb;
       error($sformatf("STATUS %08h after the copy of a disabled lane", data));
     end
     if (u_sink.total_words() != 0) error("disabled lanes made DMA words");
+
+    axil_during_stream();
+    axil_across_fabric_reset();
+  endtask
+
+  task automatic check_words(input logic [11:0] addresses [$], input logic [31:0] expected [$],
+                             input logic [31:0] words [$], input string what);
+    if (words.size() != addresses.size()) begin
+      error($sformatf("%s: %0d words for %0d reads", what, words.size(), addresses.size()));
+      return;
+    end
+    foreach (addresses[i]) begin
+      if (words[i] !== expected[i]) begin
+        error($sformatf("%s: %03h reads %08h, expected %08h", what, addresses[i], words[i], expected[i]));
+      end
+    end
+  endtask
+
+  // Register reads while case cancel streams, back to back and with RREADY late
+  task automatic axil_during_stream();
+    logic [11:0] addresses [$];
+    logic [31:0] expected [$];
+    logic [31:0] words [$];
+    logic [31:0] data;
+    bit          okay;
+    bit          streaming;
+    bit          busy_seen;
+    int          rounds;
+
+    load_case(0, "cancel");
+    for (int i = 0; i < write_count[0]; i++) begin
+      if (is_settings_offset(write_address(0, i) & 12'h0FF) && write_address(0, i) >= 12'h100) begin
+        addresses.push_back(write_address(0, i));
+        expected.push_back(settings_readback(write_address(0, i) & 12'h0FF, write_data(0, i)));
+      end
+    end
+    begin_pass(0, 0);
+    align_stream(0);
+    streaming = 1'b1;
+    busy_seen = 1'b0;
+    rounds = 0;
+    fork
+      begin
+        play(0, 1, 0);
+        streaming = 1'b0;
+      end
+      while (streaming) begin
+        u_axil.read_stream(addresses, words, okay);
+        check_words(addresses, expected, words, "read back to back during a frame");
+        u_axil.response_delay = 4 + rounds % 5;
+        read_register(lane_address(rounds % LANES, STATUS), data);
+        u_axil.response_delay = 0;
+        if (data[STATUS_BUSY]) busy_seen = 1'b1;
+        rounds++;
+      end
+    join
+    drain(0);
+    check_case(0);
+    if (!busy_seen) error("no read during the stream found a lane busy");
+    $display("reads during case cancel: %0d rounds of %0d words", rounds, addresses.size() + 1);
+  endtask
+
+  // A read and a write in flight across a fabric reset, whose synchronized reset reaches the
+  // register file from one fabric edge before the AR and AW handshakes to four after them. A
+  // response due then must never come, and an access taken after the reset must be answered.
+  task automatic axil_across_fabric_reset();
+    longint handshake;
+    longint first_low;
+    logic [31:0] data;
+    bit          read_okay;
+    bit          write_okay;
+    for (int step = -3; step <= 2; step++) begin
+      write_register(lane_address(0, CROP), 32'h0123_0456);
+      write_register(lane_address(1, CROP), 32'h0);
+      fabric_drive();
+      handshake = core_edge + 12;
+      first_low = handshake + 2 * step;
+      u_axil.response_delay = 16;
+      fork
+        reset_pulse(1'b0, 1'b1, first_low, 8);
+        begin
+          wait_edge(handshake - 4);
+          u_axil.read(lane_address(0, CROP), data, read_okay);
+        end
+        begin
+          wait_edge(handshake - 4);
+          u_axil.write(lane_address(1, CROP), 32'h0AAA_0BBB, 4'hF, write_okay);
+        end
+      join
+      u_axil.response_delay = 0;
+      if (read_okay && (u_axil.read_accept_edge <= first_low + 4 || data != 32'h0)) begin
+        error($sformatf("read taken at edge %0d across a fabric reset from edge %0d returned %08h",
+                        u_axil.read_accept_edge, first_low, data));
+      end
+      if (write_okay && u_axil.write_accept_edge <= first_low + 4) begin
+        error($sformatf("write taken at edge %0d across a fabric reset from edge %0d was answered",
+                        u_axil.write_accept_edge, first_low));
+      end
+      expect_register(lane_address(0, CROP), 32'h0, "read after a read across a fabric reset");
+      expect_register(lane_address(1, CROP), write_okay ? 32'h0AAA_0BBB : 32'h0,
+                      "read after a write across a fabric reset");
+      expect_register(ADDRESS_ID, ID_VALUE, "ID after a read across a fabric reset");
+    end
   endtask
 
   // Test selection. A plusarg of tests joined by + runs them in turn.
@@ -2492,7 +2653,7 @@ module pompano_rsz_tb;
         run_backpressure();
       end
       "axil": begin
-        watchdog_edges += 60_000;
+        watchdog_edges += 100_000;
         run_axil();
       end
       default: error($sformatf("unknown test %s", test));
