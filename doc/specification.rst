@@ -167,21 +167,25 @@ register skew                       at most 0.6 ns                 at most 0.6 n
 port registers from the mean        within 0.4 ns                  within 0.4 ns
 sink transition                     at most 120 ps                 at most 120 ps
 buffer and gate pin transition      at most 300 ps                 at most 300 ps
+leaf net span (half-perimeter)      at most 60 um                  at most 60 um
 SRAM clock lead                     0.8 to 1.1 ns (R5)             none
 =================================== ============================== ==================================
 
 Port registers are held at slow, fast and typical, in both modes. Sign-off holds clock slew to 150 ps at the typical corner and port registers to 0.5 ns, and the margins above were set to cover the difference between the tree's estimates and the extracted layout. On the release 1.1 layout that difference was larger than planned: register skew grew from 0.52 to 0.63 ns on ``clk_core`` and from 0.30 to 0.68 ns on ``clk_fabric``, and sink slew at slow from 100 to 202 ps (Release build run record).
 
-The builder (``clock_tree_synthesis``) clusters the sinks in groups of at most 8, the kit's fanout limit, within 60 um, and buffers the trunk every 100 um with ``sg13g2_buf_4`` to ``sg13g2_buf_16``. The builder leaves four kinds of net that miss the slew target, so the tree stage buffers them afterwards:
+The builder (``clock_tree_synthesis``) buffers the trunk every 100 um with ``sg13g2_buf_4`` to ``sg13g2_buf_16``. It clusters sinks in groups of at most 8, the kit's fanout limit, within 60 um, but only on a tree of more than 200 register sinks. Every gated branch has fewer, so its leaves are the last regions of an H-tree, each of up to 8 sinks over as much as 500 um. The builder's regions also ignore the SRAMs. Metal1 to Metal4 are blocked over a macro and Metal5 runs east-west, so a clock wire from one side of an SRAM to the other goes round the SRAM's end, up to 580 um further than the estimate. The tree stage therefore reworks the builder's tree before it balances it:
 
-- each clock port drives a wire to a root buffer near the die centre, so a ``sg13g2_buf_16`` is placed beside the port;
+- the builder's dummy loads are removed, since the balance below replaces them;
+- each clock port drives a wire to a root buffer near the die centre, so a ``sg13g2_buf_16`` is placed beside the port, with repeaters every 300 um at most on its wire to the root;
 - a clock gate (``sg13g2_slgcp_1``) is a weak driver and the builder hangs ``sg13g2_buf_16`` inputs on it, so every gate that drives buffers gets a ``sg13g2_buf_4`` beside it, and a ``sg13g2_buf_16`` behind that where it drove more than one buffer;
 - a net over a fanout of 8 is split by position in both axes;
-- a net whose loads lie over 300 um from its driver keeps the group nearest the driver, and each other group within 100 um gets a ``sg13g2_buf_8`` at its centre. A net that is one far group, such as the wire from a port buffer to its root buffer, gets repeaters every 300 um at most.
+- a net whose loads lie over 300 um from its driver keeps the group nearest the driver, and each other group within 100 um gets a ``sg13g2_buf_8`` at its centre. A net that is one far group gets repeaters every 300 um at most;
+- the sinks of every leaf are grouped within 50 um, each group behind a ``sg13g2_buf_4`` at its centre, so that no leaf net spans more than 60 um;
+- loads across an SRAM from their driver get a ``sg13g2_buf_8`` at the SRAM's end that faces the channel, on their side, so that the estimate follows the route.
 
-The builder balances each gate's branch against the free-running flops only coarsely. On release 1.0 lane 0's root-gated flops came 0.6 ns early and lane 1's 0.6 ns late. The branches are therefore balanced after the tree, against the free-running flops' mean at slow. A branch that comes early gets ``sg13g2_buf_2`` cells at its gate's clock pin. A branch that comes late has its gate reconnected higher up the tree, never past another gate, through a ``sg13g2_buf_16`` at the new node, so that the long wire to the gate does not load the trunk, and then delay cells as before. Branches within 0.1 ns are left alone.
+The builder balances each gate's branch against the free-running flops only coarsely. On release 1.0 lane 0's root-gated flops came 0.6 ns early and lane 1's 0.6 ns late. The branches are therefore balanced after the tree, against the free-running flops' mean at slow. A branch that comes early gets ``sg13g2_buf_2`` cells at its gate's clock pin. A branch that comes late has its gate reconnected higher up the tree, never past another gate, through a ``sg13g2_buf_16`` at the new node, so that the long wire to the gate does not load the trunk, and then delay cells as before. Branches within 0.1 ns are left alone. The same move is then made for every gate inside a branch, from the top down, on the registers that no lower gate clocks. Leaves whose registers come more than 0.15 ns before their clock's mean get up to four ``sg13g2_buf_2`` cells ahead of their buffer.
 
-The SRAM clock lead (R5) uses the same move. Each SRAM clock gate is reconnected up its lane's branch until the SRAM clock leads the flops at the macro's pins by about 0.9 ns at slow, and never past the lane's root gate. The branches are balanced once before the SRAM clocks and once after, because the flops at an SRAM's pins include BIST registers outside the lane's branch, so a later change of the branch would move the lead. The fabric balance (R6) comes last, as a chain of buffers at the ``clk_fabric`` port.
+The SRAM clock lead (R5) uses the same move. Each SRAM clock gate is reconnected up its lane's branch until the SRAM clock leads the flops at the macro's pins by about 0.9 ns at slow, and never past the lane's root gate. The branches are balanced once before the SRAM clocks and once after, because the flops at an SRAM's pins include BIST registers outside the lane's branch, so a later change of the branch would move the lead. A leaf that clocks a port register more than 0.2 ns from its clock's mean is then moved like a gate. The fabric balance (R6) comes last, as a chain of buffers at the ``clk_fabric`` port, each legalized before its delay is measured.
 
 ``rst_core_n`` and ``rst_fabric_n`` are active low. Each passes through a two-flop synchronizer in its own domain, for assertion as well as release. Registers that the other domain or an output port reads are reset through their D input on the ungated clock, with the flop's reset pin inactive, so that clearing them is an ordinary timed path. Other registers use the synchronized reset on their reset pins. Both clocks run during reset.
 

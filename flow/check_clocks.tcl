@@ -62,40 +62,75 @@ foreach clock {clk_core clk_fabric} {
   }
 }
 
-# Fanout on every net of both trees
+# Fanout and leaf span on every net of both trees
 # The kit's Liberty allows a fanout of 8, and sign-off holds clock nets to it.
-# Every pin of the trees is kept for the slew check.
-set pending [list [[$block findBTerm clk_core] getNet] [[$block findBTerm clk_fabric] getNet]]
+# A leaf is a net that drives a register or macro clock pin, and its span is
+# the half-perimeter around its driver and loads. The tree plan clusters
+# sinks within 60 um. Every pin of the trees is kept for the slew check.
+set leaf_limit 60
 set clock_nets 0
 set wide_nets 0
 set tree_pins {}
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  incr clock_nets
-  set loads 0
-  foreach iterm [$net getITerms] {
-    lappend tree_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {![$iterm isInputSignal]} {
-      continue
+note [format "%-10s %6s %10s %6s  %s" clock leaves "worst um" over "worst leaf"]
+foreach clock {clk_core clk_fabric} {
+  set pending [list [[$block findBTerm $clock] getNet]]
+  set leaves 0
+  set long_leaves 0
+  set worst_span 0.0
+  set worst_leaf ""
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    incr clock_nets
+    set loads 0
+    set sinks 0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lappend tree_pins $pin
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output NULL
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        set output [[$inst findITerm X] getNet]
+      } elseif {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [[$inst findITerm GCLK] getNet]
+      } elseif {[get_property $pin is_register_clock] || [get_property $pin lib_pin_name] eq "A_CLK"} {
+        incr sinks
+      }
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
     }
-    incr loads
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set output NULL
-    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
-      set output [[$inst findITerm X] getNet]
-    } elseif {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
-      set output [[$inst findITerm GCLK] getNet]
+    set driver [$net getFirstOutput]
+    if {$loads > 8 && $driver ne "NULL"} {
+      fail "fanout: [[$driver getInst] getName] drives $loads clock pins (at most 8)"
+      incr wide_nets
     }
-    if {$output ne "NULL"} {
-      lappend pending $output
+    if {$sinks && $driver ne "NULL"} {
+      incr leaves
+      set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+      if {$span > $leaf_limit} {
+        incr long_leaves
+      }
+      if {$span > $worst_span} {
+        set worst_span $span
+        set worst_leaf [$net getName]
+      }
     }
   }
-  set driver [$net getFirstOutput]
-  if {$loads > 8 && $driver ne "NULL"} {
-    fail "fanout: [[$driver getInst] getName] drives $loads clock pins (at most 8)"
-    incr wide_nets
+  note [format "%-10s %6d %10.1f %6d  %s" $clock $leaves $worst_span $long_leaves $worst_leaf]
+  if {$long_leaves} {
+    fail "leaf span: $long_leaves $clock leaves over $leaf_limit um"
   }
 }
 note "clock nets: $clock_nets, over a fanout of 8: $wide_nets"

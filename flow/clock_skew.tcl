@@ -76,8 +76,9 @@ proc sram_macros {} {
 }
 
 # Register clock pins of one clock by the clock gate at the top of their
-# branch, with the free-running registers under an empty key
-proc clock_branches {clock} {
+# branch, or by the nearest gate above them, with the free-running registers
+# under an empty key
+proc clock_branches {clock {nearest 0}} {
   set branches [dict create]
   foreach pin [all_registers -clock $clock -clock_pins] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -90,7 +91,9 @@ proc clock_branches {clock} {
     while {[set driver [$net getFirstOutput]] ne "NULL"} {
       set cell [$driver getInst]
       if {[[$cell getMaster] getName] eq "sg13g2_slgcp_1"} {
-        set top [$cell getName]
+        if {!$nearest || $top eq {}} {
+          set top [$cell getName]
+        }
         set net [[$cell findITerm CLK] getNet]
       } else {
         set net [[$cell findITerm A] getNet]

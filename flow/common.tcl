@@ -39,3 +39,52 @@ if {[file extension $stage_input] eq ".odb"} {
 # Layer and wire RC fitted to the sign-off extraction of a routed build. The
 # platform's values read long-net capacitance about 1.5 times low.
 source flow/rc_layers.tcl
+
+# Buffer chains
+# Setup repair can string dozens of rebuffer cells on a side path (45 on a
+# normalizer product input in one run) and then fail on it. Chains of three or
+# more are removed, and setup is repaired again without buffering.
+proc remove_rebuffer_chains {} {
+  set block [ord::get_db_block]
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set driver [$input getFirstOutput]
+    if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+      continue
+    }
+    set chain [list $inst]
+    set current $inst
+    while {1} {
+      set loads {}
+      foreach term [[[$current findITerm X] getNet] getITerms] {
+        if {![$term isOutputSignal]} {
+          lappend loads [$term getInst]
+        }
+      }
+      if {[llength $loads] != 1 || ![string match rebuffer* [[lindex $loads 0] getName]]} {
+        break
+      }
+      set current [lindex $loads 0]
+      lappend chain $current
+    }
+    if {[llength $chain] >= 3} {
+      foreach member $chain {
+        lappend chained [$member getName]
+      }
+    }
+  }
+  utl::info FLW 831 "Removing [llength $chained] buffers in rebuffer chains."
+  if {[llength $chained]} {
+    set before [llength [$block getInsts]]
+    remove_buffers {*}$chained
+    if {$before - [llength [$block getInsts]] != [llength $chained]} {
+      utl::error FLW 832 "remove_buffers took [expr {$before - [llength [$block getInsts]]}] buffers, not [llength $chained]."
+    }
+    repair_timing -setup -sequence "unbuffer,sizeup,swap,clone"
+  }
+  return [llength $chained]
+}

@@ -57,7 +57,31 @@ proc buffer_group {group cell name} {
     -buffer_name $name -net_name ${name}_net
 }
 
+# Dummy loads
+# The builder hangs dummy loads (clkload*, inverters and buffers with no output
+# net) on its nets to even out its own branches. The steps below regroup the
+# leaves and balance the tree themselves, and the dummies' places no longer
+# fit, so they are removed.
+set dummy_loads 0
+foreach inst [$block getInsts] {
+  if {![string match clkload* [$inst getName]]} {
+    continue
+  }
+  set driven 0
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      set driven 1
+    }
+  }
+  if {!$driven} {
+    odb::dbInst_destroy $inst
+    incr dummy_loads
+  }
+}
+utl::info FLW 835 "Removed $dummy_loads dummy clock loads."
+
 # Clock ports
+set port_buffers {}
 # The builder puts each root buffer at the centre of its sinks, about 950 um
 # from the west edge, so the port's own wire gave 490 ps of slew at slow. A
 # buf_16 next to each clock port drives that wire.
@@ -70,6 +94,7 @@ foreach clock {clk_core clk_fabric} {
   set y [expr {min(max($port_y, [$core_box yMin] + 10 * $dbu), [$core_box yMax] - 10 * $dbu) / double($dbu)}]
   insert_buffer -buffer_cell sg13g2_buf_16 -net [[$port getNet] getName] -location [list $x $y] \
     -buffer_name ${clock}_port_buffer -net_name ${clock}_port_net
+  lappend port_buffers [[lindex [[$port getNet] getITerms] 0] getInst]
 }
 
 # Clock gate outputs
@@ -134,7 +159,10 @@ while {$split_nets} {
 # its centre. Where the whole net is one such group, as on the root wires,
 # repeaters halve the way back to the driver until no wire runs over 300 um.
 # Repeaters on a net of several groups would delay only its far sinks, which
-# raised the skew from 0.42 to 0.88 ns in a trial.
+# raised the skew from 0.42 to 0.88 ns in a trial. The port buffers' wires to
+# the roots get repeaters all the same: the placement estimate, fitted on
+# short clock nets, read clk_core's 1,000 um root wire 0.13 ns slower than
+# the global route, and the balance of the two clocks rests on that estimate.
 proc distance {from_x from_y to_x to_y} {
   expr {(abs($from_x - $to_x) + abs($from_y - $to_y)) / double($::dbu)}
 }
@@ -171,7 +199,7 @@ foreach net [$block getNets] {
     buffer_group $group sg13g2_buf_8 clock_long
     incr long_buffers
     set buffer [[[[sta::sta_to_db_pin [lindex $group 0 2]] getNet] getFirstOutput] getInst]
-    while {[llength $groups] == 1} {
+    while {[llength $groups] == 1 || [lsearch -exact $port_buffers [$driver getInst]] >= 0} {
       lassign [[$buffer findITerm A] getAvgXY] found x y
       if {[distance $driver_x $driver_y $x $y] <= 300} {
         break
@@ -185,7 +213,98 @@ foreach net [$block getNets] {
     }
   }
 }
-utl::info FLW 836 "Clock ports, gates, fanout and long nets took [expr {2 + $gate_buffers + $split_buffers + $long_buffers}] buffers."
+# Leaves
+# The builder clusters sinks within the 60 um diameter only on a tree of more
+# than 200 register sinks. Every gated branch has fewer, so its leaves are the
+# H-tree's last regions of up to 8 sinks, which spanned up to 500 um (lane 0's
+# accumulator leaves between its SRAMs routed at 200 ps of slew). The sinks of
+# every leaf are grouped within 50 um, each group behind a buffer at its
+# centre, so every leaf net stays inside the 60 um of the tree plan after
+# legalization (groups of 55 um came to 62 um on five leaves). Leaves that are already short get their buffer as well: in a
+# trial that buffered only the long ones, those registers came 0.13 ns later
+# than the rest and the skew rose from 0.56 to 0.76 ns.
+proc clock_sink {term} {
+  set master [[$term getInst] getMaster]
+  expr {[$master isBlock] || ![string match sg13g2_buf_* [$master getName]] &&
+        ![string match sg13g2_slgcp_* [$master getName]] && ![string match sg13g2_dlygate* [$master getName]]}
+}
+
+set leaf_buffers 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  set sinks 0
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [clock_sink $term]} {
+      incr sinks
+    }
+  }
+  if {!$sinks} {
+    continue
+  }
+  set loads {}
+  foreach load [clock_loads $net] {
+    if {![regexp {^sg13g2_(buf_|dlygate|slgcp_)} [lindex $load 3]]} {
+      lappend loads $load
+    }
+  }
+  foreach group [split_loads $loads 8 50] {
+    buffer_group $group sg13g2_buf_4 clock_leaf
+    incr leaf_buffers
+  }
+}
+
+# Crossings of the SRAMs
+# Metal1 to Metal4 are blocked over the SRAMs and Metal5 runs east-west, so a
+# clock wire from one side of an SRAM to the other goes round the SRAM's end.
+# The builder's regions ignore that: in a trial, 26 clock nets crossed lane 0's
+# or lane 1's SRAMs and routed up to 580 um longer than estimated, which made
+# lane 0's accumulator registers 0.4 ns later at global route than at the
+# tree. Loads across an SRAM from their driver get a buffer at the SRAM's end
+# that faces the channel, on their side, so the estimate follows the route.
+set core_box [$block getCoreArea]
+set crossing_buffers 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  if {[$box xMin] - [$core_box xMin] > [$core_box xMax] - [$box xMax]} {
+    set end_x [expr {[$box xMin] - 5 * $dbu}]
+  } else {
+    set end_x [expr {[$box xMax] + 5 * $dbu}]
+  }
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {$driver_x <= [$box xMin] || $driver_x >= [$box xMax]} {
+      continue
+    }
+    set across {}
+    foreach load [clock_loads $net] {
+      lassign $load x y
+      if {$x > [$box xMin] && $x < [$box xMax] &&
+          min($y, $driver_y) < [$box yMin] && max($y, $driver_y) > [$box yMax]} {
+        lappend across [lindex $load 2]
+      }
+    }
+    if {![llength $across]} {
+      continue
+    }
+    set end_y [expr {$driver_y < [$box yMin] ? [$box yMax] + 5 * $dbu : [$box yMin] - 5 * $dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $across \
+      -location [list [expr {$end_x / double($dbu)}] [expr {$end_y / double($dbu)}]] \
+      -buffer_name clock_crossing -net_name clock_crossing_net
+    incr crossing_buffers
+  }
+}
+
+utl::info FLW 836 "Clock ports, gates, fanout, long nets, leaves and crossings took [expr {2 + $gate_buffers + $split_buffers + $long_buffers + $leaf_buffers + $crossing_buffers}] buffers."
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -198,16 +317,17 @@ estimate_parasitics -placement
 # The node is the first with a free load that is predicted to be 0.3 ns early
 # enough, which covers the new buffer. Buffers at the gate's clock pin then
 # take up whatever is too early, one at a time. The command "early" gives how
-# much too early the gate's registers are now, in ns at the slow corner.
-proc retime_gate {gate early} {
+# much too early the gate's registers are now, in ns at the slow corner. A
+# leaf buffer is moved the same way through its input A.
+proc retime_gate {gate early {input CLK}} {
   global dbu
-  set gate_pin [get_pins "[$gate getName]/CLK"]
+  set gate_pin [get_pins "[$gate getName]/$input"]
   set levels 0
   set delays 0
   set now [{*}$early]
   if {$now < -0.05} {
     set gate_arrival [clock_arrival $gate_pin slow]
-    set node [[$gate findITerm CLK] getNet]
+    set node [[$gate findITerm $input] getNet]
     set chosen {}
     while {1} {
       set driver [$node getFirstOutput]
@@ -226,8 +346,8 @@ proc retime_gate {gate early} {
       set levels 0
     } else {
       lassign [[[$chosen getFirstOutput] getInst] getLocation] x y
-      [$gate findITerm CLK] disconnect
-      [$gate findITerm CLK] connect $chosen
+      [$gate findITerm $input] disconnect
+      [$gate findITerm $input] connect $chosen
       estimate_parasitics -placement
       insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $gate_pin \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
@@ -237,7 +357,7 @@ proc retime_gate {gate early} {
     }
   }
 
-  lassign [[$gate findITerm CLK] getAvgXY] found x y
+  lassign [[$gate findITerm $input] getAvgXY] found x y
   set step 0.1
   while {$now > $step / 2 && $delays < 12} {
     insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $gate_pin \
@@ -287,6 +407,91 @@ proc balance_branches {round} {
 }
 balance_branches 1
 
+# Gates inside a branch
+# Balancing a branch evens out its mean, not the gates below its top. The
+# normalizer and packer gates of one lane sat 0.2 to 0.3 ns late against
+# their branch in a trial. Each gate's own registers, those with no other gate
+# between, are moved to the free-running mean in turn, from the top down.
+proc gate_depth {gate} {
+  set depth 0
+  set net [[$gate findITerm CLK] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set cell [$driver getInst]
+    if {[[$cell getMaster] getName] eq "sg13g2_slgcp_1"} {
+      incr depth
+      set net [[$cell findITerm CLK] getNet]
+    } else {
+      set net [[$cell findITerm A] getNet]
+    }
+  }
+  return $depth
+}
+
+set groups [clock_branches clk_core 1]
+set target [mean_arrival [dict get $groups {}] slow]
+set order {}
+dict for {gate pins} $groups {
+  if {$gate ne {}} {
+    lappend order [list [gate_depth [$block findInst $gate]] $gate]
+  }
+}
+foreach entry [lsort -integer -index 0 $order] {
+  set gate [lindex $entry 1]
+  set pins [dict get $groups $gate]
+  set offset [expr {[mean_arrival $pins slow] - $target}]
+  if {abs($offset) <= 0.1} {
+    continue
+  }
+  set moved [retime_gate [$block findInst $gate] [list apply {{pins target} {
+    expr {$target - [mean_arrival $pins slow]}
+  }} $pins $target]]
+  incr branch_moves
+  puts $branch_report [format "%-5s %-56s %6d %8.3f %8.3f %6d %6d" gate $gate [llength $pins] \
+    $offset [expr {[mean_arrival $pins slow] - $target}] {*}$moved]
+}
+
+# Early leaves
+# The gates' means leave the leaves under them spread by about 0.3 ns either
+# way. A leaf whose registers come more than 0.15 ns before the free-running
+# mean of their clock gets sg13g2_buf_2 delay cells ahead of its buffer, one for each 0.1 ns
+# beyond 0.1, and at most four. Late leaves are left as they are.
+set leaf_clock [dict create]
+set fabric_pins [all_registers -clock clk_fabric -clock_pins]
+set leaf_target [dict create clk_core $target clk_fabric [mean_arrival $fabric_pins slow]]
+foreach pin $fabric_pins {
+  dict set leaf_clock [get_full_name $pin] clk_fabric
+}
+set leaf_delays 0
+foreach inst [$block getInsts] {
+  if {![string match clock_leaf* [$inst getName]]} {
+    continue
+  }
+  set pins {}
+  foreach term [[[$inst findITerm X] getNet] getITerms] {
+    if {[$term isInputSignal] && [clock_sink $term] && ![[[$term getInst] getMaster] isBlock]} {
+      lappend pins [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    }
+  }
+  if {![llength $pins]} {
+    continue
+  }
+  set clock [expr {[dict exists $leaf_clock [get_full_name [lindex $pins 0]]] ? "clk_fabric" : "clk_core"}]
+  set early [expr {[dict get $leaf_target $clock] - [mean_arrival $pins slow]}]
+  set count [expr {min(4, int(($early - 0.1) / 0.1 + 0.5))}]
+  if {$early <= 0.15 || $count < 1} {
+    continue
+  }
+  lassign [[$inst findITerm A] getAvgXY] found x y
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins "[$inst getName]/A"] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_delay -net_name clock_delay_net
+    incr leaf_delays
+  }
+}
+utl::info FLW 837 "Early leaves took $leaf_delays delay cells."
+estimate_parasitics -placement
+
 # Early SRAM clocks
 # Each SRAM clock leads the registers at the macro's pins by about 0.9 ns at
 # the slow corner. That covers most of the macro's input hold and gives the
@@ -323,6 +528,54 @@ foreach macro [sram_macros] {
 }
 close $sram_report
 balance_branches 2
+
+# Port registers
+# The port budgets count from each clock's mean arrival, and sign-off holds the
+# registers at the ports within 0.5 ns of it. The registers at the die's edge
+# sit at the ends of the tree, and in a trial the reset synchronizers at the
+# west edge came 0.53 ns late at global route. Each leaf that clocks a port
+# register more than 0.2 ns from its clock's mean is moved like a gate.
+set port_pins {}
+foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+  lappend port_pins {*}[register_clock_pin [get_property $path_end endpoint]]
+}
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+  lappend port_pins {*}[register_clock_pin [get_property $path_end startpoint]]
+}
+set port_leaves [dict create]
+foreach pin [lsort -unique $port_pins] {
+  set term [sta::sta_to_db_pin $pin]
+  set leaf [[[$term getNet] getFirstOutput] getInst]
+  if {[string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+    dict lappend port_leaves [$leaf getName] $pin
+  }
+}
+foreach clock {clk_core clk_fabric} {
+  set flops {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      lappend flops $pin
+    }
+  }
+  set clock_mean($clock) [mean_arrival $flops slow]
+  foreach pin $flops {
+    dict set flop_clock [get_full_name $pin] $clock
+  }
+}
+set port_moves 0
+dict for {leaf pins} $port_leaves {
+  set clock [dict get $flop_clock [get_full_name [lindex $pins 0]]]
+  set offset [expr {[mean_arrival $pins slow] - $clock_mean($clock)}]
+  if {abs($offset) <= 0.2} {
+    continue
+  }
+  set moved [retime_gate [$block findInst $leaf] [list apply {{pins mean} {
+    expr {$mean - [mean_arrival $pins slow]}
+  }} $pins $clock_mean($clock)] A]
+  incr port_moves
+  puts $branch_report [format "%-5s %-56s %6d %8.3f %8.3f %6d %6d" port $leaf [llength $pins] \
+    $offset [expr {[mean_arrival $pins slow] - $clock_mean($clock)}] {*}$moved]
+}
 close $branch_report
 write_db $build/4_2_sram_clocks.odb
 
@@ -331,7 +584,8 @@ write_db $build/4_2_sram_clocks.odb
 # arrival at the settings registers is closest to the core clock's at both
 # corners. A gap within 0.1 ns needs no chain, and each further buffer is
 # added only if its delay, measured on the last one, brings the larger of the
-# two gaps down.
+# two gaps down. Each buffer is legalized before it is measured: a stack of 18
+# at one spot, legalized afterwards, came out 0.11 ns later than measured.
 lassign [settings_registers] fabric_pins core_pins
 set port_net [[$block findBTerm clk_fabric] getNet]
 set port_box [[$block findBTerm clk_fabric] getBBox]
@@ -361,6 +615,7 @@ while {1} {
   insert_buffer -buffer_cell sg13g2_buf_4 -net [$port_net getName] -location [list $x $y] \
     -buffer_name clk_fabric_delay
   incr delay_buffers
+  detailed_placement
   estimate_parasitics -placement
 }
 close $balance_report
@@ -378,46 +633,7 @@ estimate_parasitics -placement
 # into the scan inputs, which the functional case analysis switches off.
 repair_timing -setup
 
-# Buffer chains
-# Setup repair can string dozens of rebuffer cells on a side path (45 on a
-# normalizer product input in one run) and then fail on it. Chains of three or
-# more are removed, and setup is repaired again without buffering.
-set chained {}
-foreach inst [$block getInsts] {
-  if {![string match rebuffer* [$inst getName]]} {
-    continue
-  }
-  set input [[$inst findITerm A] getNet]
-  set driver [$input getFirstOutput]
-  if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
-    continue
-  }
-  set chain [list $inst]
-  set current $inst
-  while {1} {
-    set loads {}
-    foreach term [[[$current findITerm X] getNet] getITerms] {
-      if {![$term isOutputSignal]} {
-        lappend loads [$term getInst]
-      }
-    }
-    if {[llength $loads] != 1 || ![string match rebuffer* [[lindex $loads 0] getName]]} {
-      break
-    }
-    set current [lindex $loads 0]
-    lappend chain $current
-  }
-  if {[llength $chain] >= 3} {
-    foreach member $chain {
-      lappend chained [$member getName]
-    }
-  }
-}
-utl::info FLW 831 "Removing [llength $chained] buffers in rebuffer chains."
-if {[llength $chained]} {
-  remove_buffers {*}$chained
-  repair_timing -setup -sequence "unbuffer,sizeup,swap,clone"
-}
+set chained [remove_rebuffer_chains]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.04
 set_case_analysis 0 [get_ports scan_en]
@@ -437,7 +653,11 @@ puts $summary "fabric delay buffers $delay_buffers"
 puts $summary "clock split buffers $split_buffers"
 puts $summary "clock gate drive buffers $gate_buffers"
 puts $summary "long clock net buffers $long_buffers"
-puts $summary "rebuffer chain cells removed [llength $chained]"
+puts $summary "clock leaf buffers $leaf_buffers"
+puts $summary "SRAM crossing buffers $crossing_buffers"
+puts $summary "early leaf delay cells $leaf_delays"
+puts $summary "port register leaves moved $port_moves"
+puts $summary "rebuffer chain cells removed $chained"
 close $summary
 report_clock_latency > $build/reports/cts_latency.rpt
 report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -format full_clock_expanded \

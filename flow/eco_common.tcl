@@ -463,6 +463,11 @@ proc upsize_loaded_registers {capacitance_violators} {
 # so the single-net repair gets a wire length limit from the extraction. It is
 # the distance to the farthest load, scaled by the share of the limit that the
 # net may use at a 20% margin.
+# rsz::repair_net_cmd is the resizer's internal repair of one net, the step
+# that repair_design runs on every net: its arguments are the net, the
+# longest wire in metres and the slew and capacitance margins in percent.
+# repair_design itself takes no net list, so with a wire limit short enough
+# for these nets it would rebuffer every long net of the routed layout.
 proc buffer_violator_nets {figures} {
   set block [ord::get_db_block]
   set nets {}

@@ -37,6 +37,7 @@ global_route -end_incremental -congestion_report_file $build/reports/grt_congest
 
 estimate_parasitics -global_routing
 repair_timing -setup
+remove_rebuffer_chains
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_timing.rpt
