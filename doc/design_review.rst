@@ -3,7 +3,7 @@ Pompano-RSZ design review
 
 The plan was reviewed against the statement of work before design work started, in three readings: ordinary operation, limits and mode changes, and the budgets. A second reading of the plan and the requirements found the cases C1 to C5. Each of these findings was checked against the plan and has its fix in the specification. A finding stays open until the test or run in its row exists and passes. The results of those tests and runs are in the README and in ``runs/``.
 
-The cases C6 to C8 concern the BIST token of the RTL's lane control and were found by directed runs after release 1.0. C6 and C7 are closed by the check and the run in their rows. C8 failed its run on the RTL of release 1.0, and the fix in its row is in the RTL of release 1.1.
+The cases C6 to C8 concern the BIST token of the RTL's lane control and were found by directed runs after release 1.0. C6 and C7 are closed by the check and the run in their rows. C8 failed its run on the RTL of release 1.0, and the fix in its row is in the RTL of release 1.1. C9 to C11 come from the sign-off and the global-route databases of release 1.1 and of the clock tree trials that followed it (Clock trees run record, section Trees judged at global route). Their fixes are in release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -114,3 +114,18 @@ The cases C6 to C8 concern the BIST token of the RTL's lane control and were fou
      - high
      - In ``rsz_lane_ctrl``, a BIST token that finds a kept token keeps its timer and takes the new tensor's parity, instead of falling through to the shortfall branch. In ``rsz_pack``, a shortfall of the other parity turns an active tensor to padding as well as cancelling its own tensor, and items of the active tensor keep the ignore of the cancelled one.
      - bench run ``bist_boundary`` (BIST raised one edge before, at and after a frame's first beat, after 0, 2, 4 and 6 idle cycles), which failed on the RTL of release 1.0
+   * - C9
+     - The register port's read multiplexer over both lanes' settings registers started at ``s_axil_araddr`` with 6.0 ns of the 15 ns fabric period taken by the input budget, and the write decode to the pending banks started at ``awaddr``, ``awvalid`` and ``wvalid``. Release 1.1 failed setup by 0.023 ns at slow on ``s_axil_araddr[6]`` to ``s_axil_rdata[12]``, and the write paths had 0.4 to 0.9 ns at global route.
+     - high
+     - The read address is registered at the handshake and RDATA loaded a cycle later. A write's address, data and strobes are registered before it acts. RVALID and BVALID rise at the second fabric edge after the (later) handshake (interface document, section Access order).
+     - sign-off setup, AXI4-Lite port paths at placement and global route (at least 1.0 ns), the bench's channel checks at the new latency, and ``make regfile-latency``
+   * - C10
+     - The tree builder clusters sinks within its diameter only on trees of more than 200 register sinks, so the gated branches kept leaves of up to 8 sinks over several hundred microns. On release 1.1, 1,169 leaf nets spanned more than 60 um, and lane 0's accumulator leaves between its SRAMs routed at 161 ps of slew at typical.
+     - medium
+     - Every leaf's sinks are grouped within 50 um behind a buffer of their own after the builder, and the builder's dummy loads are removed.
+     - the leaf span of ``check_clocks.tcl`` (at most 60 um), which fails on release 1.1's layout, and sign-off clock slew
+   * - C11
+     - The builder's regions ignore the SRAMs, so clock nets crossed them and routed up to 580 um round their ends, and the fitted clock RC read long root wires 0.13 ns slow. Trees that met their targets on placement estimates missed them at global route.
+     - medium
+     - Loads across an SRAM are buffered at the SRAM's channel end, root wires are repeated, fabric chain buffers are legalized one at a time, and trees are judged at global route before detailed routing.
+     - ``check_clocks.tcl`` with global-route parasitics on the release build's ``5_1_grt.odb``

@@ -1,7 +1,7 @@
 Pompano-RSZ integration notes
 =============================
 
-Pompano-RSZ is delivered as a flat hard macro of 2019.90 x 1009.95 um in IHP SG13G2. This page is for the chip team that places it, feeds its clocks and supplies, and connects the video channel, the register bus and the test controller. The ports and registers are in the interface document, and the design itself in the specification. Every figure below comes from the release build (clean build of commit b8c0301, record ``runs/release.rst``) unless another run is named.
+Pompano-RSZ is delivered as a flat hard macro of 2019.90 x 1009.95 um in IHP SG13G2. This page is for the chip team that places it, feeds its clocks and supplies, and connects the video channel, the register bus and the test controller. The ports and registers are in the interface document, and the design itself in the specification. Every figure below comes from the pre-release build of release 1.2 (clean ``make signoff`` of commit d95647e, record ``runs/release.rst``) unless another run is named.
 
 Placement and pins
 ------------------
@@ -24,25 +24,25 @@ The LEF abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole outline
 Supplies
 --------
 
-VDD and VSS are reached on TopMetal1 straps, 20 for each net, 2.20 um wide, running the full height of the block at a 100.8 um pitch for each net. The chip grid should drop onto every strap. The static drop limit of 3% of the supply is shared between the chip grid and the block. The block's own drop on the workload is 0.34% on VDD and 0.12% on VSS (4.08 and 1.46 mV) with every strap fed, which leaves the chip 2.66% of the supply at the block's pins. The block takes 37.9 mW on the workload run at the typical corner.
+VDD and VSS are reached on TopMetal1 straps, 20 for each net, 2.20 um wide, running the full height of the block at a 100.8 um pitch for each net. The chip grid should drop onto every strap. The static drop limit of 3% of the supply is shared between the chip grid and the block. The block's own drop on the workload is 0.161% on VDD and 0.161% on VSS (1.93 mV each) with every strap fed, which leaves the chip 2.84% of the supply at the block's pins. The block takes 42.6 mW on the workload run at the typical corner, 27.1 mW of it in the clock network.
 
 Clocks and resets
 -----------------
 
-``clk_core`` (133 MHz) and ``clk_fabric`` (66.5 MHz) must come from one source, with the fabric's rising edges on every other core rising edge at the pins. Paths between them are timed as synchronous, so the chip tree must deliver both clocks with the same latency to the two pins, within the skew the chip's own timing allows. Inside the block the mean arrival of the fabric registers is balanced to that of the core registers that exchange settings with them (gap -0.333 ns at slow and -0.090 ns at fast). The registers at the ports lie within 0.460 ns of their clock's mean arrival at slow (``clk_fabric``, 0.256 ns on ``clk_core``), which the port budgets below rely on.
+``clk_core`` (133 MHz) and ``clk_fabric`` (66.5 MHz) must come from one source, with the fabric's rising edges on every other core rising edge at the pins. Paths between them are timed as synchronous, so the chip tree must deliver both clocks with the same latency to the two pins, within the skew the chip's own timing allows. Inside the block the mean arrival of the fabric registers is balanced to that of the core registers that exchange settings with them (gap -0.062 ns at slow and +0.009 ns at fast). The registers at the ports lie within 0.287 ns of their clock's mean arrival at slow (``clk_core``, 0.176 ns on ``clk_fabric``), which the port budgets below rely on.
 
-Insertion delay from each clock pin to its registers, from the extracted timing of the release 1.1 layout (``make views-notes``):
+Insertion delay from each clock pin to its registers, from the extracted timing of the release 1.2 pre-release layout (``make views-notes``):
 
 =========== ======= ================= =================
 clock       corner  earliest register  latest register
 =========== ======= ================= =================
-clk_core    slow    2.342 ns          4.109 ns
-clk_core    fast    1.021 ns          1.855 ns
-clk_fabric  slow    3.474 ns          4.553 ns
-clk_fabric  fast    1.478 ns          2.034 ns
+clk_core    slow    2.456 ns          4.347 ns
+clk_core    fast    1.062 ns          1.901 ns
+clk_fabric  slow    3.459 ns          4.376 ns
+clk_fabric  fast    1.479 ns          1.893 ns
 =========== ======= ================= =================
 
-The SRAM clocks lead the registers at the macros' pins by 1.00 to 1.10 ns at slow and 0.45 to 0.51 ns at fast, which covers the macros' input hold.
+The SRAM clocks lead the registers at the macros' pins by 0.87 to 1.07 ns at slow and 0.41 to 0.50 ns at fast, which covers the macros' input hold.
 
 Both resets are asynchronous at the pins and synchronized inside. Both clocks must run while either reset is low, and the minimum lengths are 4 cycles of the reset's own clock (interface document, section Resets).
 
@@ -94,11 +94,11 @@ Used with these commands, the models reproduce the block's own derated port timi
 Test
 ----
 
-In scan shift mode ``scan_en`` and ``scan_mode`` are high, both clock ports carry the 25 MHz shift clock in phase, and both resets are held high. There are eight chains. Chains 0 to 5 hold the ``clk_core`` flops (1,107 or 1,108 each) and chains 6 and 7 the ``clk_fabric`` flops (634 each). Each chain starts and ends on a register close to the mean clock arrival.
+In scan shift mode ``scan_en`` and ``scan_mode`` are high, both clock ports carry the 25 MHz shift clock in phase, and both resets are held high. There are eight chains. Chains 0 to 5 hold the ``clk_core`` flops (1,107 or 1,108 each) and chains 6 and 7 the ``clk_fabric`` flops (639 and 640). Each chain starts and ends on a register close to the mean clock arrival.
 
 The SRAM BIST ports are synchronous to ``clk_core`` and work with every lane disabled. The tester raises ``bist_en`` with every ``bist_men`` low, waits two cycles, and keeps every ``bist_men`` low for two cycles before it lowers ``bist_en`` again. Read data appears with a fixed latency of four cycles (interface document, section BIST).
 
 Open items
 ----------
 
-The block is not signed off. Three clock items stand open, each in ``signoff/pending``. Port-register skew at slow is 0.569 ns on ``clk_core`` (the ISP input registers) and 0.560 ns on ``clk_fabric`` (lane 0's pending banks), against 0.5 ns; at typical and fast both are within it. Clock slew at typical is 287 ps against 150 ps on 29 clock pins of lane 0's settings and accumulator registers, whose leaf nets span up to 250 um. The chip's own timing at the block's ports should allow for the port-register skew until a later release closes it.
+The block is not signed off. The pre-release build of release 1.2 left two items open, each in ``signoff/pending``: setup at slow is 0.065 ns short on one path of lane 1's accumulator (``read_data[18]`` to ``write_data[31]``), and one register output drives 301 fF against its 300 fF limit. Both are inside the block and change no port timing. Port-register skew and clock slew, open in earlier releases, now meet their limits (0.287 ns and 51.6 ps at worst).

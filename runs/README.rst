@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. CI (``.ci/run`` on a clean checkout of 2c0e01a, with an empty HOME) took 17 min 10 s, 9 minutes of it in ``make stages``. Slack is at the slow corner (setup) and the fast corner (hold), with the flow's own parasitics up to global route and extracted ones after it. Overflow is the global route's total, DRC the detailed router's count, and area the standard-cell area with the placement utilization over the core.
+Each row is one run of the flow that decided something. CI (``.ci/run`` on a clean checkout of d95647e, with an empty HOME) took 22 min 52 s while a full build ran beside it, 9 minutes of it in ``make stages`` and under a minute in ``make regfile-latency``. Slack is at the slow corner (setup) and the fast corner (hold), with the flow's own parasitics up to global route and extracted ones after it. Overflow is the global route's total, DRC the detailed router's count, and area the standard-cell area with the placement utilization over the core.
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +223,39 @@ Each row is one run of the flow that decided something. CI (``.ci/run`` on a cle
      - 0
      - 
      - 
+   * - clock tree trial T0, flow of release 1.1 (``clock_trees.rst``)
+     - d1dda9e
+     - global route and repair
+     - -0.892
+     - -0.967
+     - -0.092
+     - 0
+     - 
+     - 1,034 hold buffers at the tree
+   * - clock tree trial T5, taken (``clock_trees.rst``)
+     - d95647e (leaf groups at 55 um)
+     - global route and repair
+     - -0.225
+     - -0.906
+     - -0.104
+     - 0
+     - 
+     - 74% after the tree, 1,061 hold buffers at the tree
+   * - release 1.2 pre-release, global route (``release.rst``)
+     - d95647e
+     - global route and repair
+     - -0.156
+     - -0.650
+     - -0.052
+     - 0
+     - 
+     - 74% after the tree, 1,062 hold buffers at the tree
+   * - release 1.2 pre-release, sign-off (``release.rst``)
+     - d95647e
+     - clean build, two repair passes, fill, GDS, whole sign-off (FAIL)
+     - -0.065
+     - -0.065
+     - +0.033
+     - 0
+     - 0
+     - 48,130 synthesized cells, 69,167 placed, 74%

@@ -134,3 +134,83 @@ hold buffers at the tree                 762
 ======================================== ======================= =======================
 
 At global route the tree missed three of its own targets: sink slew on lane 0's accumulator write-data leaves (``u_vaccum.sum_clk``, 4 to 6 slice registers over about 210 um in the band between the SRAMs, up to 200 ps), four tree pins on the first levels of the fabric tree (322 ps), and the R6 gap at slow (-0.340 ns, as the fabric's root wire reads longer). Hold at global route is before any hold repair, which is left to the routed layout. The tree went on to detailed routing all the same, because a new tree and two more full builds would not have fitted the session, and the extracted figures of the routed build decide the sign-off items. Global-route estimates read clock slew high against extraction on release 1.0 (359 ps at slow at global route, 287 ps at typical extracted).
+
+Trees judged at global route (release 1.2)
+------------------------------------------
+
+Release 1.1's tree met its targets on placement estimates and missed three at global route, and its routed layout missed the sign-off clock slew on lane 0's accumulator leaves. Three causes came out of the global-route databases of that build and of the trials below.
+
+The builder clusters sinks within its 60 um diameter only on a tree of more than 200 register sinks (``min_clustering_sinks_`` in its H-tree code). Every gated branch has fewer, so its leaves are the H-tree's last regions of up to 8 sinks, whatever their span. Release 1.1's routed layout had 1,029 ``clk_core`` and 140 ``clk_fabric`` leaf nets over 60 um, the longest 833 um, and ``check_clocks.tcl`` now fails it on that figure::
+
+    clock      leaves   worst um   over  worst leaf
+    clk_core     1358      832.7   1029  clknet_5_8_0_clk_core_regs
+    FAIL leaf span: 1029 clk_core leaves over 60 um
+    clk_fabric    198      223.5    140  clknet_5_16_0_clk_fabric
+    FAIL leaf span: 140 clk_fabric leaves over 60 um
+
+The builder's regions also ignore the SRAMs. Metal1 to Metal4 are blocked over a macro and Metal5 runs east-west, so a wire from one side of an SRAM to the other goes round the SRAM's end. On the new placement 26 clock nets crossed lane 0's or lane 1's SRAMs, up to 580 um short of their route. One net of lane 0's ``sum_clk`` in trial T1 read 0.051 pF on the estimate and 0.246 pF at global route, and its registers came 0.3 to 0.4 ns later at global route than at the tree. One free-running path to the reset synchronizer at the west edge crossed lane 0's column-sum SRAM twice.
+
+The estimate disagreed with the route on the long root wires as well. The fitted clock wire RC comes from short leaf nets, where vias dominate, and read ``clk_core``'s unrepeated 1,000 um root wire 0.13 ns slower than the global route, which moved the R6 gap from -0.195 to -0.378 ns in trial T0. The fabric chain of 18 buffers, all inserted at one spot and legalized afterwards, came out 0.11 ns later than measured.
+
+The trials ran ``flow/tree.tcl``, ``flow/cts.tcl`` and ``flow/grt.tcl`` from the placed database of d1dda9e (the registered register port) at 4 threads, side by side, and ``check_clocks.tcl`` at the tree and with global-route parasitics. Each row adds to the one above it unless it says otherwise.
+
+============================================ ======================================================================
+trial                                        outcome at global route
+============================================ ======================================================================
+T0: the flow of release 1.1                  Sink slew 269 ps (22 pins over 120), tree pins 382 ps, skew 0.80 /
+                                             0.48 ns, port registers +0.43 ns, R6 -0.378 ns, setup -0.89 ns on
+                                             a chain of 30 rebuffer cells left by the global-route repair.
+T1: leaves over 55 um split, port wires      Sink slew 85 ps and R6 -0.137 ns, but skew 0.96 ns: the split leaves
+repeated, fabric chain legalized per buffer  came 0.13 ns later than the rest, and ``sum_clk`` 0.4 ns late.
+T2: every leaf buffered, every gate          Skew 0.62 ns at the tree, 0.68 / 0.79 ns at global route. Port
+balanced from the top down                   registers +0.41 / +0.45 ns, one SRAM lead 1.110 ns.
+T3: SRAM crossings buffered at the channel,  Tree and route agree (skew 0.84 and 0.87 ns), tree pins 247 ps, but
+rebuffer chains removed after global route   the reset synchronizers +0.53 ns: their path crossed an SRAM twice.
+T4: early leaves padded                      218 delay cells, skew 0.83 / 1.07 ns, port registers +0.55 ns. One
+                                             fabric leaf took four cells and ended 0.5 ns late; why was not found.
+T5: T4 with the builder's dummy loads        Every target met but the leaf span: five leaves at 62 um. Only five
+removed, leaf groups of sinks only, port     leaves were padded. Taken, with leaf groups of 50 um instead of 55.
+register leaves moved
+============================================ ======================================================================
+
+The figures of T0 and T5, at the tree on placement estimates and at global route, at slow unless named:
+
+======================================== =================== =================== =================== ===================
+figure                                   T0 tree             T0 global route     T5 tree             T5 global route
+======================================== =================== =================== =================== ===================
+leaf nets over 60 um                     not measured        not measured        5 (62.1 um)         5 (62.1 um)
+sink slew, slow and fast                 88.5, 45.4 ps       268.7, 183.0 ps     83.4, 35.4 ps       90.2, 37.9 ps
+tree pin slew, slow                      290.9 ps            382.1 ps            263.8 ps            233.1 ps
+``clk_core`` skew, slow and fast         0.561, 0.277 ns     0.803, 0.378 ns     0.650, 0.305 ns     0.591, 0.283 ns
+``clk_fabric`` skew, slow and fast       0.325, 0.162 ns     0.478, 0.276 ns     0.480, 0.240 ns     0.595, 0.272 ns
+port registers from the mean, slow       -0.230 to +0.200    -0.101 to +0.427    -0.216 to +0.246    -0.202 to +0.313
+R6 gap, slow and fast                    -0.233, 0.000 ns    -0.378, -0.091 ns   -0.046, +0.029 ns   -0.126, -0.009 ns
+SRAM lead at slow                        0.82 to 0.96 ns     0.96 to 1.10 ns     0.84 to 0.93 ns     0.86 to 1.02 ns
+setup WNS (slow)                         +0.006 ns           -0.892 ns           -0.633 ns           -0.225 ns
+hold WNS (fast)                          +0.033 ns           -0.092 ns           +0.039 ns           -0.104 ns
+hold buffers at the tree                 1,034                                   1,061
+clock buffers added after the builder    210                                     3,493
+======================================== =================== =================== =================== ===================
+
+T0's leaf span was not measured because its ``check_clocks.tcl`` predates the figure; on release 1.1's layout, from the same flow, it was 1,169 leaves over 60 um. Hold at global route is before the hold repair of the routed stages. ``check_sram_hold.tcl`` passed at global route on every trial. The worst AXI4-Lite input path at global route in T5 had 4.70 ns of setup slack (``s_axil_wvalid`` to ``write_data[26]``), the outputs 7.35 ns.
+
+Two costs came with T5. The leaf buffers add about 3,300 ``sg13g2_buf_4`` cells to the tree. Setup at the tree is -0.633 ns, on lane 1's accumulator paths from ``take_stored`` and ``take_read`` (launched 0.19 ns after the free mean) to ``write_data`` (captured 0.15 ns before it), a 7.1 ns adder path that the gate balance does not touch because both ends sit inside balanced gates. The global-route repair took it to -0.225 ns. Hold buffers at the tree rose from release 1.1's 762 to 1,034 already in T0, with the new register-port RTL and placement, and the hold cells went mostly to the lanes' settings registers (470 against 369) and lane 0's normalizer.
+
+The pre-release build of release 1.2 (d95647e, leaf groups of 50 um) gave these figures from ``check_clocks.tcl``, at the tree on placement estimates and at global route, at slow unless named:
+
+======================================== ======================= =======================
+figure                                   tree                    global route
+======================================== ======================= =======================
+leaf nets over 60 um                     1 (67.4 um)             1 (67.4 um)
+sink slew, slow and fast                 81.5, 34.8 ps           86.2, 36.5 ps
+tree pin slew, slow                      263.7 ps                306.4 ps (1 pin over 300)
+``clk_core`` skew, slow and fast         0.635, 0.300 ns         0.603, 0.269 ns
+``clk_fabric`` skew, slow and fast       0.480, 0.236 ns         0.507, 0.238 ns
+port registers from the mean, slow       -0.215 to +0.244 ns     -0.197 to +0.258 ns
+R6 gap, slow and fast                    -0.044, +0.030 ns       -0.111, -0.001 ns
+SRAM lead at slow                        0.84 to 0.94 ns         0.86 to 1.02 ns
+setup WNS (slow), hold WNS (fast)        -0.516, +0.039 ns       -0.156, -0.052 ns
+hold buffers at the tree                 1,062
+======================================== ======================= =======================
+
+The tree went to detailed routing with three of its own targets missed at global route, each by a small margin: one leaf of 67.4 um (already at the tree, so not from legalization), ``clk_core`` skew 0.603 ns against 0.6, and 306 ps at the input of one delay cell of a moved port-register leaf, which a ``sg13g2_buf_16`` feeds from the tree node over about 450 um. A further tree and build would not have fitted the session. ``check_sram_hold.tcl`` passed at global route, and the worst AXI4-Lite input path had 4.77 ns of setup slack there, the outputs 6.61 ns.

@@ -4,38 +4,39 @@ Pompano-RSZ is a multi-ROI crop-and-resize engine for an industrial smart-camera
 
 ![Routed layout](doc/layout.png)
 
-**Status: not signed off.** Release 1.1 (`doc/release_notes.rst`) is the layout built by the flow of commit d3582ee with the RTL of 55e44ca. Its sign-off gave two misses, which stand in `signoff/pending`: one register-bus setup path 0.023 ns short at slow, and clock slew at typical of 161 ps on 9 of 7,919 clock pins against 150. Every other check of the sign-off command passed, port-register skew included, apart from two failures that its checkout's stale files caused (below). The project's own checks passed apart from `check_clocks.tcl`, which also holds register skew, the clk_fabric balance and the SRAM lead to the tree's tighter targets. The figures are those of run A, the clean `make signoff` of d3582ee (`runs/release.rst`), whose verdict is SIGNOFF FAIL: besides the two misses, its rebuilt check compared the views of release 1.0 left in its checkout, and two port-skew pending rows had nothing left under them. The views committed since are byte-identical to the ones run A built, and the pending list is updated. The RTL is frozen at commit f7381d9, and every later RTL change names its reason in its commit.
+**Status: not signed off.** Release 1.2 is the layout built by the flow of commit d95647e with the RTL of d1dda9e, whose register port now registers each access before it acts (interface document, section Access order). Its pre-release build, a clean `make signoff` of d95647e (`runs/release.rst`), left two misses, which stand in `signoff/pending`: setup 0.065 ns short at slow on one of lane 1's accumulator paths, and one register output at 301 fF against 300. Every other check of the sign-off command passed, clock slew (51.6 ps at typical, against release 1.1's 161 ps) and port-register skew (0.287 ns) included, apart from two failures of that checkout's stale files (release 1.1's views and a clock-slew pending row), which the views and pending list committed since replace. The project's own checks passed apart from `check_clocks.tcl`, which holds register skew, leaf span and tree-pin slew to the tree's tighter targets. The release run of 1.2, a clean `make signoff` of the commit holding those views, has not been run. Release 1.1 (`doc/release_notes.rst`) was SIGNOFF FAIL with a register-bus setup miss, clock slew at typical and stale views. The RTL is frozen at commit f7381d9, and every later RTL change names its reason in its commit.
 
 ## Targets and results
 
-Figures are from the release 1.1 build and its sign-off run (`runs/release.rst`), unless the row names another run.
+Figures are from the release 1.2 pre-release build and its sign-off run (`runs/release.rst`), unless the row names another run.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, setup at slow (1.08 V, 125 C) | 7.5 ns, slack at least 0 | met; the design's one setup miss is on the fabric clock, below | sign-off slack |
-| hold at fast (1.32 V, -40 C) and every corner | slack at least 0 | +0.038 ns at fast, met at every corner | sign-off slack |
-| fabric clock | 15 ns | **-0.023 ns** on one endpoint, `s_axil_araddr[6]` to `u_regfile.s_axil_rdata[12]` at slow (open); met at typical and fast | sign-off slack |
+| core clock, setup at slow (1.08 V, 125 C) | 7.5 ns, slack at least 0 | **-0.065 ns** on one endpoint, lane 1's `read_data[18]` to `write_data[31]` (open); met at typical and fast | sign-off slack |
+| hold at fast (1.32 V, -40 C) and every corner | slack at least 0 | +0.033 ns at fast, met at every corner | sign-off slack |
+| fabric clock | 15 ns | met; every AXI4-Lite input path had 4.77 ns or more at global route | sign-off slack, global-route report |
 | scan shift | 40 ns, both modes timed | met | sign-off slack |
 | uncertainty, OCV | 0.23 / 0.05 ns, 5% derates | in the constraints, sdc check passes | sign-off sdc |
 | port budgets | ISP 3.4, DMA 3.8, AXI4-Lite 6.0, BIST 3.0 ns | in the constraints at the mean clock arrival, met | sign-off slack |
-| port-register skew | 0.5 ns | 0.256 ns clk_core, 0.460 ns clk_fabric at slow; 0.16 and 0.35 ns at typical, 0.13 and 0.27 ns at fast | sign-off clocks |
-| clock slew at typical | 150 ps | **161 ps** on 9 clock pins of lane 0's accumulator write-data registers (open) | sign-off clocks |
-| slew, capacitance, fanout | kit limits, fanout 8 | met | sign-off electrical |
-| clk_fabric balance (R6) | within 0.3 ns | **-0.333 ns** slow (missed), -0.090 ns fast | `check_clocks.tcl` |
-| SRAM clock lead (R5) | 0.8 to 1.1 ns at slow | 1.00 to 1.10 ns, no SRAM input hold miss | `check_clocks.tcl`, `check_sram_hold.tcl` |
+| port-register skew | 0.5 ns | 0.287 ns clk_core, 0.176 ns clk_fabric at slow; 0.20 and 0.12 ns at typical, 0.16 and 0.09 ns at fast | sign-off clocks |
+| clock slew at typical | 150 ps | 51.6 ps | sign-off clocks |
+| slew, capacitance, fanout | kit limits, fanout 8 | **301 fF** against 300 on `gen_lane[0].u_lane.u_vaccum.held_sum[14]_reg/Q` (open); slew and fanout met | sign-off electrical |
+| clk_fabric balance (R6) | within 0.3 ns | -0.062 ns slow, +0.009 ns fast | `check_clocks.tcl` |
+| SRAM clock lead (R5) | 0.8 to 1.1 ns at slow | 0.87 to 1.07 ns, no SRAM input hold miss | `check_clocks.tcl`, `check_sram_hold.tcl` |
+| clock tree targets | register skew 0.6 ns, leaf span 60 um, tree pins 300 ps (specification, Clock trees) | **0.707 ns** clk_core skew at slow, **4 leaves** over 60 um (worst 136.6 um), **392 ps** on one tree pin (open) | `check_clocks.tcl` |
 | outline | frozen 2019.90 x 1009.95 um (goal 2,039,000 to 2,041,000 um2) | 2,040,048 um2, 2:1, long edge north | sign-off goals, floorplan check |
-| placed cells | about 31,000 planned; the synthesized netlist within 93,000 | 48,007 synthesized cells (buffers and ties aside); design area 1.41 mm2, 72% of the core | sign-off size, final log |
+| placed cells | about 31,000 planned; the synthesized netlist within 93,000 | 48,130 synthesized cells (buffers and ties aside), 69,167 placed; 74% of the core | sign-off size |
 | routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | no net above Metal5, no TopMetal2 shape | sign-off routing, `check_gds_layers.py` |
-| static IR drop | 3% per rail | 0.34% VDD, 0.12% VSS | sign-off ir |
+| static IR drop | 3% per rail | 0.161% VDD, 0.161% VSS | sign-off ir |
 | slice placement | within 8 um after routing | 1,142 registers (the BIST enables included), worst 4.98 um | `slice_report.py` |
 | throughput | 2 pixels a cycle | 2.0 | sign-off goals (bench workload) |
-| power | (recorded) | 37.9 mW on the workload, typical corner | sign-off power |
+| power | (recorded) | 42.6 mW on the workload, typical corner, 27.1 mW of it in the clock network | sign-off power |
 | bench, coverage, mutants | pass, 90%, 85% and 70% | 16 of 16 items; lines 100%, branches 98.6%; 26 of 30 and 19 of 20 | sign-off bench, coverage, mutants |
 | gate-level simulation | every run, synthesized and final | pass | sign-off gatesim |
 | equivalence | final to synthesized, and to the RTL | pass | sign-off equiv and rtl |
 | clock-domain crossings | every crossing synchronized | pass | sign-off crossings |
 | DRC and LVS | kit decks, no waiver | DRC clean (862 rules), LVS clean | sign-off drc and lvs |
-| scan | every chain shifts | 8 chains (1,107 to 1,108 and 634 flops) | `make scan-shift` |
+| scan | every chain shifts | 8 chains (1,107 to 1,108 and 639 to 640 flops) | `make scan-shift` |
 | reset | no control output unknown after reset | pass | `make xprop` |
 | hand-off views | read back by their consumers | pass; models with their derate commands within 5 ps of the block's derated port timing | `make views-check`, sign-off rebuilt |
 
@@ -49,7 +50,7 @@ Open items and their causes are in `signoff/pending`, `runs/release.rst` and `do
 | `doc/interface.rst` | ports, registers, ordering rules, resets and BIST, enough to verify from |
 | `doc/design_review.rst` | the review findings, their fixes and the tests or runs that cover them |
 | `doc/integration.rst` | placement, supplies, clocks, budgets, views and test for the chip team |
-| `doc/release_notes.rst` | releases 1.1 and 1.0: commit, sign-off state, changes and the hand-off set |
+| `doc/release_notes.rst` | release 1.2 (pre-release), 1.1 and 1.0: commit, sign-off state, changes and the hand-off set |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tb/README.rst` | what each testbench run checks |
 
