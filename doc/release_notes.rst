@@ -1,6 +1,39 @@
 Pompano-RSZ release notes
 =========================
 
+Release 1.2 (pre-release)
+-------------------------
+
+Release 1.2 is built by the flow of commit d95647e with the RTL of commit d1dda9e. Its pre-release build, a clean ``make signoff`` of d95647e (``runs/release.rst``), took 2 h 48 min, and its LEF and Liberty models are the committed views. Its release run, a clean ``make signoff`` of the commit that holds those views and the pending list, has not been run, and ``signoff run --release`` has not been run on any build of 1.2.
+
+**Release 1.2 is not signed off.** The pre-release sign-off gave SIGNOFF FAIL with 25 checks passed. Two of its failures came from its checkout, which still held release 1.1's views and a clock-slew pending row that nothing failed under. The two real misses are below. Release 1.1's own verdict was SIGNOFF FAIL too: one register-bus setup path 0.023 ns short, clock slew at typical of 161 ps on 9 pins, and the release 1.0 views left in its checkout.
+
+Changes from 1.1
+~~~~~~~~~~~~~~~~
+
+- RTL: the register port registers the read address at the handshake and a write's address, data and strobes before the write acts, so RVALID and BVALID now rise at the second fabric edge after the (later) handshake (interface document, section Access order; design review C9). The register-bus read path, release 1.1's setup miss, now starts at a register, and every AXI4-Lite input path had 4.77 ns or more at global route. The bench checks the channel rules at the new latency in every run.
+- Clock trees: every leaf's sinks are grouped within 50 um, loads across an SRAM are buffered at its channel end, every gate inside a branch is balanced, the leaves of port registers far from their clock's mean are moved, and the builder's dummy loads are removed (C10, C11). Clock slew at typical fell from 161 ps to 51.6 ps, and the R6 gap from -0.333 to -0.062 ns at slow. The tree's targets are judged at global route before detailed routing (Clock trees run record).
+- Repair: rebuffer chains are removed after the global-route setup repair as well.
+
+Open items
+~~~~~~~~~~
+
+==================================== ===================== ===================================================================
+item                                 figure                cause
+==================================== ===================== ===================================================================
+setup at slow                        -0.065 ns on one      lane 1's accumulator adder, ``read_data[18]`` to ``write_data[31]``,
+                                     endpoint              7.1 ns of logic whose launch and capture registers sit 0.3 ns
+                                                           apart inside two balanced gates; the sizing-only last repair pass
+                                                           left it short
+capacitance                          301 fF against 300    ``gen_lane[0].u_lane.u_vaccum.held_sum[14]_reg/Q``; the repair
+                                     on one pin            pass's own extraction read it under the limit
+clock tree targets (own check)       skew 0.707 ns, 4      skew inside balanced gates, leaves stretched by the repair passes,
+                                     leaves over 60 um,    and one moved port-register leaf 450 um from its feed buffer
+                                     one pin at 392 ps
+==================================== ===================== ===================================================================
+
+Hold cells rose from release 1.1's 1,013 to 1,235, and power from 37.9 to 42.6 mW with about 3,500 leaf buffers in the clock network.
+
 Release 1.1
 -----------
 

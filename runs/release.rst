@@ -1,6 +1,73 @@
 Release build
 =============
 
+Release 1.2 pre-release
+-----------------------
+
+Release 1.2 carries the registered register port (design review C9) and the clock trees rebuilt after the builder (C10, C11, ``clock_trees.rst``). Its pre-release build is a clean ``make signoff`` of d95647e, from a fresh clone with an empty build folder, in one invocation at 4 threads a tool. It took 2 h 48 min. Its views and pending list are committed in 72e16e0 and 23c3c01, so a clean ``make signoff`` of 23c3c01 or later is the release run, which has not been run yet.
+
+============================ ========== ============ ============ ============ ==========
+stage                        minutes    setup WNS    setup TNS    hold WNS     overflow
+============================ ========== ============ ============ ============ ==========
+synthesis to placement       3          0.000        0.000        -0.285
+clock trees and repair       38         -0.516       -1.195       +0.039
+global route and repair      3          -0.156       -0.650       -0.052       0
+detailed route               35                                                0 DRC
+repair pass 1                31         -0.284       -0.472       -0.098
+repair pass 2                18         -0.145       -0.161       +0.033
+final, GDS and views         3          -0.065       -0.065       +0.033
+sign-off and own checks      41
+============================ ========== ============ ============ ============ ==========
+
+Slack is at the slow corner (setup) and the fast corner (hold), with ideal clocks at placement, estimates at the tree and global route, and the stages' own extraction after routing (the repair rows give the pass's input and output). The placement is byte-identical to the one the clock tree trials started from.
+
+The first repair pass read 52 violations: three setup endpoints, 35 hold endpoints, 9 slew and 5 capacitance pins. The setup list held lane 1's accumulator paths only, from ``read_data[16]`` to ``write_data[31]`` (-0.28 ns) and ``write_data[30]`` (-0.15 ns) and from ``take_read`` to ``write_data[15]`` (-0.03 ns), and no AXI4-Lite path. They are the tree's setup miss (``clock_trees.rst``), which the global-route repair had taken only to -0.156 ns. The second pass upsized 14 loaded registers and buffered one net, and warned of the one miss it left::
+
+    [WARNING FLW-0865] Repair pass 2: 1 violations remain after the last pass (7 before it).
+    setup gen_lane[1].u_lane.u_vaccum.write_data[31]_reg/D -0.065 ns: from gen_lane[1].u_lane.u_vaccum.read_data[18]_reg/Q;
+      slowest stage _47662_/Y (sg13g2_o21ai_1) 0.587 ns into 0.037 pF; the repair's own timing gave +0.072 ns,
+      so the loss is in the rerouted wires
+
+The sign-off of the pre-release (``signoff run --record``, which rewrote ``runs/signoff.csv``)::
+
+    FAIL  rebuilt      0 of 3 items passed
+    FAIL  electrical   17 of 19 items passed
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst gen_lane[0].u_lane.u_vaccum.held_sum[14]_reg/Q 301 fF (at most 300)
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/slow_1p08V_125C: -0.065456 ns (at least 0), gen_lane[1].u_lane.u_vaccum.read_data[18]_reg/Q to
+            gen_lane[1].u_lane.u_vaccum.write_data[31]_reg/D; 1 of 16628 endpoints miss
+    FAIL  clocks       16 of 17 items passed
+            fail pending/slew/*/typ_1p20V_25C: nothing fails under the pending row
+    PASS  drc          3 of 3 items passed, 1763 s
+    SIGNOFF FAIL pompano_rsz (not signed off): 25 passed; failed: clocks, electrical, rebuilt; open: slack
+
+The rebuilt and clocks failures come from its checkout, which held release 1.1's views and pending rows; the commits above replace both. The two real misses stand in ``signoff/pending``. Against release 1.1's run A:
+
+================================ ======================== ========================
+figure                           release 1.1, run A       1.2 pre-release
+================================ ======================== ========================
+setup, slow                      -0.023 ns (register bus) -0.065 ns (lane 1 adder)
+hold, fast                       +0.038 ns                +0.033 ns
+clock slew, typical              161 ps (9 pins over)     51.6 ps
+port-register skew, slow         0.256 / 0.460 ns         0.287 / 0.176 ns
+capacitance                      met                      301 fF on one pin
+placed cells                     about 65,000             69,167
+hold cells                       1,013                    1,235
+power, typical                   37.9 mW                  42.6 mW (27.1 mW clock)
+static drop                      0.34% VDD                0.161% VDD
+DRC, LVS                         clean                    clean
+================================ ======================== ========================
+
+The project's own checks: ``check_sram_hold.tcl``, ``check_gds_layers.py`` (no TopMetal2 shape), the slice report (1,142 registers, none over 8 um, worst 4.98 um), ``make xprop``, ``make scan-shift`` (8 chains, 1,107 to 1,108 and 639 to 640 flops) and ``make views-check`` with its self-tests passed. ``check_clocks.tcl`` failed four times on its own targets (extracted, slow unless named)::
+
+    clk_core     3053      136.6      4  clock_leaf_net27229
+    FAIL leaf span: 4 clk_core leaves over 60 um
+    slow  tree   13426      300    392.0      1  clock_delay28711/A
+    clk_core   slow    6649    3.433    3.743    4.140    0.707
+    slow  clk_fabric 3.810 clk_core 3.748 gap -0.062 ns, worst hold fabric to core 0.297 ns
+
+In the build itself ``make views-check`` failed its last self-test, because ``/dev/null`` had become a regular file during the session and the model session sourced it as its derate file. With the null device made again the target passed unchanged on the same build; what replaced the device was not found. Hold cells rose above release 1.1's count, which this release meant to avoid; the rise is already in trial T0 with the old tree on the new placement (``clock_trees.rst``).
+
 Release 1.1
 -----------
 
