@@ -27,7 +27,7 @@ setup at slow                        -0.065 ns on one      lane 1's accumulator 
                                                            left it short
 capacitance                          301 fF against 300    ``gen_lane[0].u_lane.u_vaccum.held_sum[14]_reg/Q``; the repair
                                      on one pin            pass's own extraction read it under the limit
-clock tree targets (own check)       skew 0.707 ns, 4      skew inside balanced gates, leaves stretched by the repair passes,
+clock tree targets (own check)       skew 0.707 ns, 4      skew inside balanced gates, three leaves that grew after global route (not traced),
                                      leaves over 60 um,    and one moved port-register leaf 450 um from its feed buffer
                                      one pin at 392 ps
 ==================================== ===================== ===================================================================

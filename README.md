@@ -62,12 +62,13 @@ The build needs the machine's installed tools: Yosys (with `read_slang`), OpenRO
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks that `.ci/run` calls: model tests and case check, four-state reset check, the stage-count check of the BIST token delay with its self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its gate, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make test` | the landing checks that `.ci/run` calls: model tests and case check, four-state reset check, the stage-count check of the BIST token delay and the register port latency check, each with its self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its gate, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make final` | every stage from synthesis to the routed database and GDS in `build/pompano_rsz/`, with both repair passes on the routed layout |
 | `make views` | the hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC |
 | `make signoff` | a clean rebuild to GDS, the whole sign-off run with `--record` (which rewrites `runs/signoff.csv`), and the project's own checks and the views' read-back on the layout |
 | `make views-check` | the read-back of the hand-off views |
 | `make stages` | the bench's narrow run on the RTL, and again on a copy whose normalizer stage count is one too high, where it must stop on the normalizer's assertion |
+| `make regfile-latency` | the bench's axil run on the RTL, and again on a copy without the register file's read-address register, where it must fail |
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from the committed files.
