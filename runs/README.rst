@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. CI (``.ci/run`` on a clean checkout of d95647e, with an empty HOME) took 22 min 52 s while a full build ran beside it, 9 minutes of it in ``make stages`` and under a minute in ``make regfile-latency``. Slack is at the slow corner (setup) and the fast corner (hold), with the flow's own parasitics up to global route and extracted ones after it. Overflow is the global route's total, DRC the detailed router's count, and area the standard-cell area with the placement utilization over the core.
+Each row is one run of the flow that decided something. CI (``.ci/run`` on a clean checkout of 15d6a5c, with an empty HOME) took 21 min 19 s, over the 20 minutes aimed at; ``make regfile-latency`` takes about 50 s of it when run alone, and a run of d95647e beside a full build took 22 min 52 s. Slack is at the slow corner (setup) and the fast corner (hold), with the flow's own parasitics up to global route and extracted ones after it. Overflow is the global route's total, DRC the detailed router's count, and area the standard-cell area with the placement utilization over the core.
 
 .. list-table::
    :header-rows: 1
