@@ -213,4 +213,4 @@ setup WNS (slow), hold WNS (fast)        -0.516, +0.039 ns       -0.156, -0.052 
 hold buffers at the tree                 1,062
 ======================================== ======================= =======================
 
-The tree went to detailed routing with three of its own targets missed at global route, each by a small margin: one leaf of 67.4 um (already at the tree, so not from legalization), ``clk_core`` skew 0.603 ns against 0.6, and 306 ps at the input of one delay cell of a moved port-register leaf, which a ``sg13g2_buf_16`` feeds from the tree node over about 450 um. A further tree and build would not have fitted the session. ``check_sram_hold.tcl`` passed at global route, and the worst AXI4-Lite input path had 4.77 ns of setup slack there, the outputs 6.61 ns.
+The tree went to detailed routing with three of its own targets missed at global route, each by a small margin: one leaf of 67.4 um (already at the tree, so not from legalization), ``clk_core`` skew 0.603 ns against 0.6, and 306 ps at the input of one delay cell of a moved port-register leaf, which a ``sg13g2_buf_16`` feeds from the tree node over about 450 um. A further tree and build would not have fitted the time left before the release records. ``check_sram_hold.tcl`` passed at global route, and the worst AXI4-Lite input path had 4.77 ns of setup slack there, the outputs 6.61 ns.

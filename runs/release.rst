@@ -66,7 +66,7 @@ The project's own checks: ``check_sram_hold.tcl``, ``check_gds_layers.py`` (no T
     clk_core   slow    6649    3.433    3.743    4.140    0.707
     slow  clk_fabric 3.810 clk_core 3.748 gap -0.062 ns, worst hold fabric to core 0.297 ns
 
-In the build itself ``make views-check`` failed its last self-test, because ``/dev/null`` had become a regular file during the session and the model session sourced it as its derate file. With the null device made again the target passed unchanged on the same build; what replaced the device was not found. Hold cells rose above release 1.1's count, which this release meant to avoid; the rise is already in trial T0 with the old tree on the new placement (``clock_trees.rst``).
+In the build itself ``make views-check`` failed its last self-test, because ``/dev/null`` had become a regular file on the machine and the model session sourced it as its derate file. With the null device made again the target passed unchanged on the same build; what replaced the device was not found. Hold cells rose above release 1.1's count, which this release meant to avoid; the rise is already in trial T0 with the old tree on the new placement (``clock_trees.rst``).
 
 Release 1.1
 -----------
