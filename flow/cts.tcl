@@ -315,10 +315,11 @@ estimate_parasitics -placement
 # The gate stays where it is, and a buffer at the chosen node drives the wire
 # to it, because that wire on the trunk itself slowed a whole lane by 0.6 ns.
 # The node is the first with a free load that is predicted to be 0.3 ns early
-# enough, which covers the new buffer. Buffers at the gate's clock pin then
-# take up whatever is too early, one at a time. The command "early" gives how
-# much too early the gate's registers are now, in ns at the slow corner. A
-# leaf buffer is moved the same way through its input A.
+# enough, which covers the new buffer (and the one beside a far gate). Buffers
+# at the gate's clock pin then take up whatever is too early, one at a time.
+# The command "early" gives how much too early the gate's registers are now,
+# in ns at the slow corner. A leaf buffer is moved the same way through its
+# input A.
 proc retime_gate {gate early {input CLK}} {
   global dbu
   set gate_pin [get_pins "[$gate getName]/$input"]
@@ -352,6 +353,17 @@ proc retime_gate {gate early {input CLK}} {
       insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $gate_pin \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name clock_feed -net_name clock_feed_net
+      # A gate or leaf far from the chosen node gets a second buffer beside it,
+      # so that the long feed wire ends on one buffer input and the gate's own
+      # wire is short. In the pre-release build a moved port-register leaf hung
+      # about 450 um from its feed buffer and its first delay cell's input read
+      # 392 ps of slew at slow.
+      lassign [[$gate findITerm $input] getAvgXY] found gate_x gate_y
+      if {abs($gate_x - $x) + abs($gate_y - $y) > 250 * $dbu} {
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $gate_pin \
+          -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]] \
+          -buffer_name clock_local -net_name clock_local_net
+      }
       estimate_parasitics -placement
       set now [{*}$early]
     }
