@@ -408,53 +408,75 @@ proc report_remaining {prefix pass reason figures predicted fatal} {
 # Loaded register outputs
 # repair_design checks the extracted load but buffers on the placement
 # estimate, which reads these nets 5 to 6 times low, and it never resizes a
-# register for its capacitance limit. Every register of a master with a
-# violator, whose output is over 90% of the limit, therefore takes the next
-# drive strength (sdfrbpq_2 allows 0.6 pF against 0.3 pF). The 10% covers the
-# reroute of neighbouring nets. A master without a stronger variant, or a
-# query that matches nothing, stops the stage.
-proc upsize_loaded_registers {capacitance_violators} {
+# register for its capacitance limit. So every register whose output is over
+# 90% of its Liberty limit takes the next drive strength (sdfrbpq_2 allows
+# 0.6 pF against 0.3 pF), whether or not it is over the limit itself. The
+# share is set by the sign-off target, no pin over 95% of its limit, and the
+# measured gap between this flow's extraction and sign-off's: in the
+# pre-release build the last pass read gen_lane[0].u_lane.u_vaccum.held_sum[14]_reg/Q
+# under its 300 fF limit and sign-off read 301 fF, and a rerouted neighbour
+# can add a few percent more. A register over its limit with no stronger
+# variant stops the stage.
+set register_share 0.9
+
+proc register_capacitance_limit {master} {
+  global platform register_limits
+  if {![info exists register_limits]} {
+    set source [open $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+    set register_limits [read $source]
+    close $source
+  }
+  set start [string first "cell (\"$master\")" $register_limits]
+  if {$start < 0} {
+    set start [string first "cell ($master)" $register_limits]
+  }
+  set end [string first "cell (" $register_limits [expr {$start + 1}]]
+  if {$start < 0 || ![regexp {pin \(Q\) \{[^\}]*?max_capacitance : ([0-9.]+);} \
+      [string range $register_limits $start $end] -> limit]} {
+    utl::error FLW 856 "No Q capacitance limit for $master in the slow Liberty."
+  }
+  return [expr {$limit * 1e-12}]
+}
+
+proc loaded_registers {share} {
   set block [ord::get_db_block]
   set slow [sta::find_scene slow]
-  set limits {}
-  foreach item $capacitance_violators {
-    lassign $item pin limit value
-    lassign [pin_driver $pin] driver net
-    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isSequential]} {
+  set loaded {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} {
       continue
     }
-    dict set limits [[[$driver getInst] getMaster] getName] [expr {$limit * 1e-12}]
+    set term [$inst findITerm Q]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+      continue
+    }
+    set limit [register_capacitance_limit [$master getName]]
+    set cap [[get_nets -of_objects [get_pins [term_name $term]]] capacitance $slow max]
+    if {$cap > $share * $limit} {
+      lappend loaded [list [$inst getName] [$master getName] $cap $limit]
+    }
   }
+  return $loaded
+}
+
+proc upsize_loaded_registers {loaded} {
   set upsized 0
-  dict for {master limit} $limits {
+  foreach item $loaded {
+    lassign $item name master cap limit
     set stronger [stronger_master $master]
     if {$stronger eq "" || [[ord::get_db] findMaster $stronger] eq "NULL"} {
-      utl::error FLW 851 "Register $master misses its capacitance limit and has no stronger variant to take it."
-    }
-    set matched {}
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] ne $master} {
-        continue
+      if {$cap > $limit} {
+        utl::error FLW 851 "Register $name ($master) misses its capacitance limit and has no stronger variant to take it."
       }
-      foreach term [$inst getITerms] {
-        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-          set cap [[get_nets -of_objects [get_pins [term_name $term]]] capacitance $slow max]
-          if {$cap > 0.9 * $limit} {
-            lappend matched [$inst getName]
-            break
-          }
-        }
-      }
+      utl::warn FLW 857 [format "Register %s (%s) is loaded at %.0f%% of its limit and has no stronger variant." \
+        $name $master [expr {100.0 * $cap / $limit}]]
+      continue
     }
-    if {[llength $matched] == 0} {
-      utl::error FLW 852 "No $master output is over 90% of [expr {$limit * 1e12}] pF, although some miss the limit."
-    }
-    foreach name $matched {
-      replace_cell $name $stronger
-      incr upsized
-    }
-    utl::info FLW 853 "[llength $matched] $master registers loaded over 90% of their limit take $stronger."
+    replace_cell $name $stronger
+    incr upsized
   }
+  utl::info FLW 853 "$upsized registers loaded over [expr {round(100 * $::register_share)}]% of their limit took the next drive strength."
   return $upsized
 }
 
@@ -536,7 +558,18 @@ proc eco_pass {params} {
       report_remaining $prefix $pass "pass $pass is over ECO_PASS_LIMIT=$limit and its input is not clean" $before {} 1
     }
   }
-  if {[violation_count $before] == 0} {
+  # Work below the limits
+  # A pass runs on the margins too: on an endpoint within its setup margin,
+  # and in the targeted pass on a register loaded over its share of the limit,
+  # because sign-off's extraction reads the same layout a little differently.
+  set near_setup [dict size [endpoint_slacks max slow $setup_margin]]
+  set loaded {}
+  if {$targeted} {
+    set loaded [loaded_registers $::register_share]
+  }
+  utl::info FLW 866 "Pass $pass input has $near_setup endpoints within the setup margin of $setup_margin ns\
+    and [llength $loaded] registers to upsize."
+  if {[violation_count $before] == 0 && $near_setup == 0 && [llength $loaded] == 0} {
     utl::info FLW 862 "Pass $pass input is clean; written unchanged."
     write_db $output
     write_summary $build/reports/$prefix.rpt $before $before [list "input clean, nothing repaired"]
@@ -554,7 +587,7 @@ proc eco_pass {params} {
   set upsized 0
   set buffered 0
   if {$targeted} {
-    set upsized [upsize_loaded_registers [dict get $before capacitance]]
+    set upsized [upsize_loaded_registers $loaded]
     if {$upsized > 0} {
       estimate_parasitics -placement
       read_corner_spefs $input_name
