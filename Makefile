@@ -255,6 +255,7 @@ signoff: final views
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record > $(LOGS)/signoff.log 2>&1 || status=1; \
 	tail -80 $(LOGS)/signoff.log; \
 	$(MAKE) reports-final || status=1; \
+	$(MAKE) stage-reports || status=1; \
 	$(OPENROAD_PYTHON) -exit flow/slice_report.py $(BUILD)/6_final.odb $(REPORTS)/slice_targets.csv $(REPORTS)/final_slices.rpt || status=1; \
 	$(MAKE) xprop || status=1; \
 	$(MAKE) scan-shift || status=1; \

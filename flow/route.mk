@@ -64,6 +64,23 @@ reports-final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	cat $(REPORTS)/check_gds_layers.rpt; \
 	exit $$status
 
+# Stage tables
+# Report only: the worst register-to-register paths at placement, at the tree
+# and at global route, and the offsets between the gated branches of each
+# lane's accumulator and row buffer at the tree and at global route.
+.PHONY: stage-reports
+stage-reports: $(BUILD)/3_place.odb $(BUILD)/4_cts.odb $(BUILD)/5_1_grt.odb flow/path_table.tcl flow/gate_offsets.tcl
+	CHECK_ODB=$(BUILD)/3_place.odb CHECK_PARASITICS=placement REPORT=$(REPORTS)/path_table_place.rpt \
+	  $(OPENROAD) flow/path_table.tcl -log $(LOGS)/path_table_place.log
+	CHECK_ODB=$(BUILD)/4_cts.odb CHECK_PARASITICS=placement BUILT=1 REPORT=$(REPORTS)/path_table_cts.rpt \
+	  $(OPENROAD) flow/path_table.tcl -log $(LOGS)/path_table_cts.log
+	CHECK_ODB=$(BUILD)/5_1_grt.odb CHECK_PARASITICS=global_routing BUILT=1 REPORT=$(REPORTS)/path_table_grt.rpt \
+	  $(OPENROAD) flow/path_table.tcl -log $(LOGS)/path_table_grt.log
+	CHECK_ODB=$(BUILD)/4_cts.odb CHECK_PARASITICS=placement REPORT=$(REPORTS)/gate_offsets_cts.rpt \
+	  $(OPENROAD) flow/gate_offsets.tcl -log $(LOGS)/gate_offsets_cts.log
+	CHECK_ODB=$(BUILD)/5_1_grt.odb CHECK_PARASITICS=global_routing REPORT=$(REPORTS)/gate_offsets_grt.rpt \
+	  $(OPENROAD) flow/gate_offsets.tcl -log $(LOGS)/gate_offsets_grt.log
+
 # Parasitic fit
 # The layer and wire RC of the estimates are fitted to the extraction of a
 # routed build. flow/rc_layers.tcl is committed, so the build does not run this.
