@@ -32,33 +32,12 @@ set_global_routing_layer_adjustment Metal2-Metal5 0.05
 # opened again afterwards for the port buffers and the legalizer.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set band_blockages {}
+set south_blockages {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MX"} {
     set box [$inst getBBox]
-    lappend band_blockages [odb::dbBlockage_create $block [$box xMin] [$core yMin] [$box xMax] [$box yMin]]
+    lappend south_blockages [odb::dbBlockage_create $block [$box xMin] [$core yMin] [$box xMax] [$box yMin]]
   }
-}
-
-# North bands
-# Each lane's column-sum SRAM has its pins on its south edge, toward the
-# lane's datapath. In the pre-release build the placer, reading nets as
-# straight wires, had put lane 0's input scaler, half its accumulator (271
-# cells) and part of its control above that SRAM, so 168 nets ran from above
-# an SRAM to below it. They routed round the SRAM's end, up to 1,600 um for
-# 200 to 440 um of half-perimeter; one register output carried 301 fF against
-# its 300 fF limit. The band above each column-sum SRAM is closed to global
-# placement as well, which left 56 such nets, none of them in a lane unit, in a
-# trial from the same netlist (161 without it). It is opened again afterwards
-# for the tree, the repair buffers and the legalizer.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string first ".u_column_sums." [$inst getName]] >= 0} {
-    set box [$inst getBBox]
-    lappend band_blockages [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [$core yMax]]
-  }
-}
-if {[llength $band_blockages] != 2 * $::env(LANES)} {
-  utl::error FLW 841 "Expected [expr {2 * $::env(LANES)}] band blockages, made [llength $band_blockages]."
 }
 
 # Placement
@@ -68,7 +47,7 @@ if {[llength $band_blockages] != 2 * $::env(LANES)} {
 set timing_driven [expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven" : ""}]
 global_placement -routability_driven {*}$timing_driven -density $::env(PLACE_DENSITY)
 
-foreach blockage $band_blockages {
+foreach blockage $south_blockages {
   odb::dbBlockage_destroy $blockage
 }
 
