@@ -3,7 +3,7 @@ Pompano-RSZ design review
 
 The plan was reviewed against the statement of work before design work started, in three readings: ordinary operation, limits and mode changes, and the budgets. A second reading of the plan and the requirements found the cases C1 to C5. Each of these findings was checked against the plan and has its fix in the specification. A finding stays open until the test or run in its row exists and passes. The results of those tests and runs are in the README and in ``runs/``.
 
-The cases C6 to C8 concern the BIST token of the RTL's lane control and were found by directed runs after release 1.0. C6 and C7 are closed by the check and the run in their rows. C8 failed its run on the RTL of release 1.0, and the fix in its row is in the RTL of release 1.1. C9 to C11 come from the sign-off and the global-route databases of release 1.1 and of the clock tree trials that followed it (Clock trees run record, section Trees judged at global route). Their fixes are in release 1.2.
+The cases C6 to C8 concern the BIST token of the RTL's lane control and were found by directed runs after release 1.0. C6 and C7 are closed by the check and the run in their rows. C8 failed its run on the RTL of release 1.0, and the fix in its row is in the RTL of release 1.1. C9 to C11 come from the sign-off and the global-route databases of release 1.1 and of the clock tree trials that followed it (Clock trees run record, section Trees judged at global route). Their fixes are in release 1.2. C12 to C14 come from the release 1.2 pre-release build of d95647e and the trials that followed it (Accumulator sums run record); C14 is open.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +129,18 @@ The cases C6 to C8 concern the BIST token of the RTL's lane control and were fou
      - medium
      - Loads across an SRAM are buffered at the SRAM's channel end, root wires are repeated, fabric chain buffers are legalized one at a time, and trees are judged at global route before detailed routing.
      - ``check_clocks.tcl`` with global-route parasitics on the release build's ``5_1_grt.odb``
+   * - C12
+     - Synthesis mapped the whole design in one ABC run, which holds every output to one required time and recovers area up to it. The run could not meet its target (its worst-path estimate was 8.9 ns), so the accumulator's 16-bit sums became ripple-carry chains of about 30 gates, 4.5 ns of logic at placement and 6.3 ns at sign-off. The pre-release build missed setup by 0.065 ns on lane 1's accumulator.
+     - high
+     - The logic cones of the accumulator, both interpolators, the normalizer and the packer are mapped one unit to an ABC run, each to its own required time at a target of 4,000 ps, and the rest of the design after them (``flow/synth.tcl``).
+     - the accumulator's worst setup slack at placement (+3.0 ns in trial T1), at the tree and at global route (Accumulator sums run record), ``make stage-reports``, and sign-off setup of the release 1.2 pre-release build (Release run record)
+   * - C13
+     - The post-route repair passes ran only on violations and worked to margins below the gap to sign-off's extraction: the last pass read +0.072 ns on a path that sign-off read at -0.065 ns, and read a register output under its 300 fF limit that sign-off read at 301 fF. The register rule upsized only masters with a violator.
+     - medium
+     - Both passes take a setup margin of 0.15 ns and run on any endpoint within it. The targeted pass upsizes every register over 90% of its Liberty capacitance limit and runs on any (``flow/eco.tcl``, ``flow/eco2.tcl``, ``flow/eco_common.tcl``).
+     - sign-off setup and electrical of the release 1.2 pre-release build, with no slew or capacitance pin over 95% of its limit (Release run record)
+   * - C14
+     - The placer reads nets across an SRAM as straight wires. It put lane 0's input scaler, half its accumulator and part of its control above lane 0's column-sum SRAM, whose pins face south: 168 nets crossed that SRAM and routed round its end, up to 1,600 um for 200 to 440 um of half-perimeter, and ``held_sum[14]_reg/Q`` carried 301 fF. The tree stage's legalization also moved about 2,700 cells over 20 um, which cost the accumulator about 2 ns between placement and the tree.
+     - medium
+     - Open. Closing the band above each column-sum SRAM to global placement cut the crossings to 56 but crowded the centre, and the tree's legalization then moved 10,693 cells over 20 um (setup -9.046 ns at the tree); it was reverted. Locking the critical cells during the tree's legalization did not reduce the displacement. The repair pass's register rule takes the loaded outputs meanwhile.
+     - the SRAM-crossing count and the displacement figures of the Accumulator sums run record

@@ -214,3 +214,47 @@ hold buffers at the tree                 1,062
 ======================================== ======================= =======================
 
 The tree went to detailed routing with three of its own targets missed at global route, each by a small margin: one leaf of 67.4 um (already at the tree, so not from legalization), ``clk_core`` skew 0.603 ns against 0.6, and 306 ps at the input of one delay cell of a moved port-register leaf, which a ``sg13g2_buf_16`` feeds from the tree node over about 450 um. A further tree and build would not have fitted the time left before the release records. ``check_sram_hold.tcl`` passed at global route, and the worst AXI4-Lite input path had 4.77 ns of setup slack there, the outputs 6.61 ns.
+
+The pre-release candidate of 2e20df4 (new synthesis, same tree flow with a buffer beside far-moved gates) gave, from ``check_clocks.tcl`` at the tree on placement estimates and at global route, at slow unless named:
+
+======================================== ======================= =======================
+figure                                   tree                    global route
+======================================== ======================= =======================
+leaf nets over 60 um                     11 (74.4 um)            15 (74.4 um)
+sink slew, slow and fast                 80.2, 34.4 ps           88.1, 37.1 ps
+tree pin slew, slow                      307.9 ps (1 pin over)   312.2 ps (1 pin over)
+``clk_core`` skew, slow and fast         0.513, 0.255 ns         0.638, 0.292 ns
+``clk_fabric`` skew, slow and fast       0.538, 0.277 ns         0.595, 0.274 ns
+port registers from the mean, slow       -0.165 to +0.282 ns     -0.162 to +0.300 ns
+R6 gap, slow and fast                    +0.007, +0.054 ns       -0.048, +0.030 ns
+SRAM lead at slow                        0.73 to 0.92 ns         0.84 to 1.03 ns
+setup WNS (slow), hold WNS (fast)        -0.455, +0.029 ns       -0.004, -0.048 ns
+hold buffers at the tree                 1,094
+======================================== ======================= =======================
+
+The tree missed four of its own targets at the tree or at global route: leaf span (11 and 15 leaves, worst 74.4 um), one tree pin (``clock_long20690/A`` at the tree, ``clock_local24433/A`` at global route: the buffer beside a far-moved gate now takes the long feed wire, and its input reads 312 ps), ``clk_core`` skew at global route (0.638 ns), and lane 0's row-buffer SRAM lead at the tree (0.729 ns, 0.840 at global route). Hold buffers at the tree rose from 1,062 to 1,094 with the new netlist. The candidate was routed with these misses, since the clock targets of ``check_clocks.tcl`` are tighter than the sign-off command's and there was no time for another tree before the release records.
+
+Offsets between the gated branches of each lane that pass data to each other (``flow/gate_offsets.tcl``: capture gate's mean clock arrival less the launch gate's, slow; the SRAM's clock leads by design):
+
+================ ======================= =========== ===========
+lane, unit       launch to capture       tree (ns)   global route (ns)
+================ ======================= =========== ===========
+0, accumulator   SRAM to read capture    +0.934      +0.983
+0, accumulator   read capture to sum     +0.073      +0.073
+0, accumulator   held column to sum      -0.054      -0.022
+0, accumulator   control to sum          +0.032      -0.193
+0, accumulator   sum to SRAM             -1.007      -1.055
+0, accumulator   port to SRAM            -0.923      -1.072
+0, row buffer    SRAM to read capture    +0.820      +0.997
+0, row buffer    port to SRAM            -0.748      -0.896
+1, accumulator   SRAM to read capture    +0.963      +0.985
+1, accumulator   read capture to sum     -0.019      -0.016
+1, accumulator   held column to sum      +0.002      -0.024
+1, accumulator   control to sum          -0.041      -0.055
+1, accumulator   sum to SRAM             -0.944      -0.969
+1, accumulator   port to SRAM            -0.969      -1.005
+1, row buffer    SRAM to read capture    +0.960      +1.034
+1, row buffer    port to SRAM            -1.012      -1.129
+================ ======================= =========== ===========
+
+The gate means of the accumulator's read, held, control and sum branches lie within 0.08 ns of each other at the tree, and within 0.2 ns at global route. The pre-release build's 0.34 ns between the worst path's launch and capture registers was an offset between leaves inside those branches, which the gate balance does not reach.
