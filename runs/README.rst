@@ -259,3 +259,39 @@ Each row is one run of the flow that decided something. CI (``.ci/run`` on a cle
      - 0
      - 0
      - 48,130 synthesized cells, 69,167 placed, 74%
+   * - accumulator trial T1, unit-by-unit mapping (``accumulator.rst``), placement
+     - d95647e with the new synthesis
+     - placed and repaired
+     - +0.145
+     - 0.000
+     - 
+     - 
+     - 
+     - 814,558 um2 synthesized (+5.9%), 67,900 placed cells, 61%
+   * - accumulator trial T1, global route (``accumulator.rst``)
+     - d95647e with the new synthesis
+     - global route and repair
+     - -0.105
+     - -0.124
+     - -0.129
+     - 0
+     - 
+     - accumulators +0.606 / +0.218 ns
+   * - first candidate, band blockage (``accumulator.rst``)
+     - f95d093
+     - tree (stopped in global route)
+     - -9.046
+     - -1,463
+     - +0.015
+     - 
+     - 
+     - 10,693 cells moved over 20 um at the tree step
+   * - release 1.2 candidate, global route (``accumulator.rst``, ``release.rst``)
+     - 2e20df4
+     - global route and repair
+     - -0.004
+     - -0.004
+     - -0.048
+     - 0
+     - 
+     - accumulators +0.563 / +0.630 ns, 1,094 hold buffers at the tree
