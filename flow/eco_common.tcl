@@ -200,7 +200,46 @@ proc legalize_changed {block moving} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  # Room for upsized cells
+  # In the second build of release 1.2 the second pass upsized 23 registers,
+  # and two of them, in the full rows of lane 0's accumulator, found no room
+  # among the locked cells (DPL-0036). Where that happens, the cells within
+  # 30 um of a moving cell are freed as well and the legalizer runs again;
+  # their nets are rerouted with the rest, since their pins moved.
+  if {[catch {detailed_placement} message]} {
+    utl::warn FLW 824 "Legalization with only the changed cells free failed: $message"
+    set reach [expr {30 * [$block getDbUnitsPerMicron]}]
+    set boxes {}
+    dict for {name value} $moving {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} {
+        lassign [$inst getLocation] x y
+        lappend boxes [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+      }
+    }
+    set still {}
+    set freed 0
+    foreach inst $locked {
+      lassign [$inst getLocation] x y
+      set near 0
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        $inst setPlacementStatus PLACED
+        incr freed
+      } else {
+        lappend still $inst
+      }
+    }
+    set locked $still
+    utl::info FLW 825 "Freed $freed cells within 30 um of the changed cells and legalized again."
+    detailed_placement
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
