@@ -4,7 +4,7 @@ Pompano-RSZ release notes
 Release 1.2 (pre-release)
 -------------------------
 
-Release 1.2 is built by the flow of commit d95647e with the RTL of commit d1dda9e. Its pre-release build, a clean ``make signoff`` of d95647e (``runs/release.rst``), took 2 h 48 min, and its LEF and Liberty models are the committed views. Its release run, a clean ``make signoff`` of the commit that holds those views and the pending list, has not been run, and ``signoff run --release`` has not been run on any build of 1.2.
+Release 1.2 was first built by the flow of commit d95647e with the RTL of commit d1dda9e. That pre-release build, a clean ``make signoff`` of d95647e (``runs/release.rst``), took 2 h 48 min, and its LEF and Liberty models are the committed views. Its release run, a clean ``make signoff`` of the commit that holds those views and the pending list, has not been run, and ``signoff run --release`` has not been run on any build of 1.2.
 
 **Release 1.2 is not signed off.** The pre-release sign-off gave SIGNOFF FAIL with 25 checks passed. Two of its failures came from its checkout, which still held release 1.1's views and a clock-slew pending row that nothing failed under. The two real misses are below. Release 1.1's own verdict was SIGNOFF FAIL too: one register-bus setup path 0.023 ns short, clock slew at typical of 161 ps on 9 pins, and the release 1.0 views left in its checkout.
 
@@ -33,6 +33,16 @@ clock tree targets (own check)       skew 0.707 ns, 4      skew inside balanced 
 ==================================== ===================== ===================================================================
 
 Hold cells rose from release 1.1's 1,013 to 1,235, and power from 37.9 to 42.6 mW with about 3,500 leaf buffers in the clock network.
+
+Changes after the first pre-release build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Synthesis maps the logic cones of the accumulator, both interpolators, the normalizer and the packer one unit to an ABC run, each to its own required time (design review C12). The accumulator's sums were ripple-carry chains because one run held every path to an unmet target's worst arrival. Standard-cell area rose by 5.9%.
+- The repair passes take a setup margin of 0.15 ns and run on any endpoint within it; the targeted pass upsizes every register loaded over 90% of its capacitance limit (C13), and frees the cells near an upsized register when it finds no room (1184a8e).
+- A clock gate or leaf moved far up the tree gets a buffer beside it.
+- ``make stage-reports`` writes the worst register paths at placement, tree and global route and the offsets between each lane's gated branches.
+
+The second pre-release build, a clean ``make signoff`` of 2e20df4, stopped in the second repair pass (DPL-0036 on two upsized registers) after 2 h 17 min, before sign-off (``runs/release.rst``). Before routing it met the accumulator's figures (+2.8/+3.2 ns at placement, +1.4/+1.3 ns at the tree, +0.56/+0.63 ns at global route); after routing, lane 0's BIST token timer paths, from a register above lane 0's column-sum SRAM, were 0.178 ns short after the first repair pass (C14, open). Closing the band above each column-sum SRAM to placement, the fix tried for that, crowded the die's centre and broke the tree stage (-9.046 ns), and was reverted.
 
 Release 1.1
 -----------

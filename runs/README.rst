@@ -295,3 +295,12 @@ Each row is one run of the flow that decided something. CI (``.ci/run`` on a cle
      - 0
      - 
      - accumulators +0.563 / +0.630 ns, 1,094 hold buffers at the tree
+   * - release 1.2 second pre-release (``release.rst``)
+     - 2e20df4
+     - clean build, stopped in repair pass 2 (DPL-0036)
+     - -0.178
+     - -0.914
+     - +0.035
+     - 0
+     - 0
+     - 55,249 synthesized cells; figures after repair pass 1

@@ -1,10 +1,35 @@
 Release build
 =============
 
-Release 1.2 pre-release
------------------------
+Release 1.2 pre-release, second build (2e20df4)
+-----------------------------------------------
 
-Release 1.2 carries the registered register port (design review C9) and the clock trees rebuilt after the builder (C10, C11, ``clock_trees.rst``). Its pre-release build is a clean ``make signoff`` of d95647e, from a fresh clone with an empty build folder, in one invocation at 4 threads a tool. It took 2 h 48 min. Its views and pending list are committed in 72e16e0 and 23c3c01, so a clean ``make signoff`` of 23c3c01 or later is the release run, which has not been run yet.
+The second pre-release build is a clean ``make signoff`` of 2e20df4, from a fresh clone with an empty build folder, in one invocation at 4 threads a tool. Its candidate maps the lane units one to an ABC run (design review C12) and repairs to margins set by the first build's gaps to sign-off (C13); ``accumulator.rst`` gives the trials. A first candidate, f95d093 with the band above each column-sum SRAM closed to placement, was stopped in global route after its tree stage gave -9.046 ns (``accumulator.rst``, section The band blockage at the tree).
+
+============================ ========== ============ ============ ============ ==========
+stage                        minutes    setup WNS    setup TNS    hold WNS     overflow
+============================ ========== ============ ============ ============ ==========
+synthesis to placement       4          +0.753       0.000
+clock trees and repair       35         -0.455       -0.646       +0.029
+global route and repair      3          -0.004       -0.004       -0.048       0
+detailed route               44                                                0 DRC
+repair pass 1                49         -0.339       -1.890       -0.127
+                                        -0.178       -0.914       +0.035
+repair pass 2                2          (stopped)
+============================ ========== ============ ============ ============ ==========
+
+Slack is at the slow corner (setup) and the fast corner (hold), with ideal clocks at placement, estimates at the tree and global route, and the stages' own extraction after routing (each repair pass gives its input, then its output).
+
+The first repair pass read 81 violations: 7 setup endpoints, 55 hold endpoints, 8 slew and 11 capacitance pins, and 7 endpoints within its 0.15 ns margin. Its setup list held no accumulator path and no AXI4-Lite path: the seven were lane 0's BIST token timer and parity (``u_ctrl.token_timer[*]``, ``token_parity``) from ``u_vaccum.read_captured`` (-0.34 ns), a register above lane 0's column-sum SRAM whose output net reads 160 fF and whose path runs through a ``buf_8`` into 250 fF, round the SRAM (design review C14). It left 24 violations, setup at -0.178 ns on the same six paths.
+
+The second pass read 24 violations and 7 endpoints within its margin, and upsized the 23 registers loaded over 90% of their limit (among them lane 0's ``held_sum`` and ``held_col`` registers above the SRAM) and buffered six nets. Two of the upsized registers, ``gen_lane[0].u_lane.u_vaccum.held_col[7]_reg`` and ``held_sum[27]_reg``, found no room among the locked cells, and the legalizer stopped the stage (DPL-0036); ``make signoff`` ended there with status 2 after 2 h 17 min, before fill, views and sign-off. The build's sign-off has therefore not been run, and release 1.2 has no pre-release of this candidate. The pass now frees the cells within 30 um of a changed cell when that legalization fails (1184a8e).
+
+To learn what the rest of the flow gives, the stages from the second pass on were run again on this build's ``5_3_eco.odb`` with that change (not a clean build, and not a pre-release); its figures are recorded below as far as it had reached when these records were written.
+
+Release 1.2 pre-release, first build (d95647e)
+----------------------------------------------
+
+Release 1.2 carries the registered register port (design review C9) and the clock trees rebuilt after the builder (C10, C11, ``clock_trees.rst``). Its pre-release build is a clean ``make signoff`` of d95647e, from a fresh clone with an empty build folder, in one invocation at 4 threads a tool. It took 2 h 48 min. Its views and pending list are committed in 72e16e0 and 23c3c01. The flow has changed since (18c0dfe and later), so a build of a later commit does not reproduce them, and no release run of 1.2 has been run.
 
 ============================ ========== ============ ============ ============ ==========
 stage                        minutes    setup WNS    setup TNS    hold WNS     overflow

@@ -4,11 +4,11 @@ Pompano-RSZ is a multi-ROI crop-and-resize engine for an industrial smart-camera
 
 ![Routed layout](doc/layout.png)
 
-**Status: not signed off.** Release 1.2 is the layout built by the flow of commit d95647e with the RTL of d1dda9e, whose register port now registers each access before it acts (interface document, section Access order). Its pre-release build, a clean `make signoff` of d95647e (`runs/release.rst`), left two misses, which stand in `signoff/pending`: setup 0.065 ns short at slow on one of lane 1's accumulator paths, and one register output at 301 fF against 300. Every other check of the sign-off command passed, clock slew (51.6 ps at typical, against release 1.1's 161 ps) and port-register skew (0.287 ns) included, apart from two failures of that checkout's stale files (release 1.1's views and a clock-slew pending row), which the views and pending list committed since replace. The project's own checks passed apart from `check_clocks.tcl`, which holds register skew, leaf span and tree-pin slew to the tree's tighter targets. The release run of 1.2, a clean `make signoff` of the commit holding those views, has not been run. Release 1.1 (`doc/release_notes.rst`) was SIGNOFF FAIL with a register-bus setup miss, clock slew at typical and stale views. The RTL is frozen at commit f7381d9, and every later RTL change names its reason in its commit.
+**Status: not signed off.** Release 1.2 carries the register port of d1dda9e, which registers each access before it acts (interface document, section Access order). Its first pre-release build, a clean `make signoff` of d95647e (`runs/release.rst`), left two misses, which stand in `signoff/pending` with that build's views: setup 0.065 ns short at slow on lane 1's accumulator, and one register output at 301 fF against 300. The flow has changed since: synthesis maps the lane units one to an ABC run, so the accumulator's sums are no longer ripple-carry chains (design review C12; accumulator slack +2.8/+3.2 ns at placement, +1.4/+1.3 ns at the tree and +0.56/+0.63 ns at global route in the candidate 2e20df4, `runs/accumulator.rst`), and the repair passes work to margins set by the first build's gaps to sign-off (C13). The second pre-release build, a clean `make signoff` of 2e20df4, stopped in the second repair pass, where two upsized registers found no room (DPL-0036), before fill, views and sign-off; the pass's fix is in 1184a8e and has not been through a clean build. So the figures below are still the first build's, and the committed views and pending list belong to it. Lane 0's accumulator and control partly sit above lane 0's column-sum SRAM, and their nets route round it (C14, open): after routing they gave the second build's setup misses on lane 0's BIST token timer (-0.178 ns after the first repair pass). Release 1.1 (`doc/release_notes.rst`) was SIGNOFF FAIL with a register-bus setup miss, clock slew at typical and stale views. The RTL is frozen at commit f7381d9, and every later RTL change names its reason in its commit.
 
 ## Targets and results
 
-Figures are from the release 1.2 pre-release build and its sign-off run (`runs/release.rst`), unless the row names another run.
+Figures are from the first release 1.2 pre-release build (d95647e) and its sign-off run (`runs/release.rst`), unless the row names another run.
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -67,6 +67,7 @@ The build needs the machine's installed tools: Yosys (with `read_slang`), OpenRO
 | `make views` | the hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC |
 | `make signoff` | a clean rebuild to GDS, the whole sign-off run with `--record` (which rewrites `runs/signoff.csv`), and the project's own checks and the views' read-back on the layout |
 | `make views-check` | the read-back of the hand-off views |
+| `make stage-reports` | report tables of a build: the worst register-to-register paths at placement, at the tree and at global route (`flow/path_table.tcl`), and the offsets between each lane's gated branches (`flow/gate_offsets.tcl`); `make signoff` runs it |
 | `make stages` | the bench's narrow run on the RTL, and again on a copy whose normalizer stage count is one too high, where it must stop on the normalizer's assertion |
 | `make regfile-latency` | the bench's axil run on the RTL, and again on a copy without the register file's read-address register, where it must fail |
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
