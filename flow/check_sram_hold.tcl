@@ -5,15 +5,7 @@ source flow/clock_skew.tcl
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-if {[info exists ::env(CHECK_SPEF)]} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner [string map [list CORNER $corner] $::env(CHECK_SPEF)]
-  }
-} elseif {[info exists ::env(CHECK_PARASITICS)]} {
-  estimate_parasitics -$::env(CHECK_PARASITICS)
-} else {
-  estimate_parasitics -placement
-}
+read_check_parasitics
 
 set block [ord::get_db_block]
 set report [open $build/reports/check_sram_hold.rpt w]

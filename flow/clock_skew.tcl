@@ -103,3 +103,18 @@ proc clock_branches {clock {nearest 0}} {
   }
   return $branches
 }
+
+# Parasitics of a check: CHECK_SPEF (CORNER in its name stands for slow and
+# fast), else CHECK_PARASITICS (placement or global_routing), else the
+# placement estimate
+proc read_check_parasitics {} {
+  if {[info exists ::env(CHECK_SPEF)]} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner [string map [list CORNER $corner] $::env(CHECK_SPEF)]
+    }
+  } elseif {[info exists ::env(CHECK_PARASITICS)]} {
+    estimate_parasitics -$::env(CHECK_PARASITICS)
+  } else {
+    estimate_parasitics -placement
+  }
+}

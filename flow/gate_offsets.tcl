@@ -10,13 +10,7 @@ source flow/common.tcl
 source flow/clock_skew.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-if {[info exists ::env(CHECK_SPEF)]} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner [string map [list CORNER $corner] $::env(CHECK_SPEF)]
-  }
-} else {
-  estimate_parasitics -$::env(CHECK_PARASITICS)
-}
+read_check_parasitics
 
 # Registers behind their nearest gate
 set branches [clock_branches clk_core 1]
