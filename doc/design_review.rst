@@ -138,7 +138,7 @@ The cases C6 to C8 concern the BIST token of the RTL's lane control and were fou
      - The post-route repair passes ran only on violations and worked to margins below the gap to sign-off's extraction: the last pass read +0.072 ns on a path that sign-off read at -0.065 ns, and read a register output under its 300 fF limit that sign-off read at 301 fF. The register rule upsized only masters with a violator.
      - medium
      - Both passes take a setup margin of 0.15 ns and run on any endpoint within it. The targeted pass upsizes every register over 90% of its Liberty capacitance limit and runs on any (``flow/eco.tcl``, ``flow/eco2.tcl``, ``flow/eco_common.tcl``).
-     - sign-off setup and electrical of the release 1.2 pre-release build, with no slew or capacitance pin over 95% of its limit (Release run record)
+     - sign-off setup and electrical of a release 1.2 pre-release build, with no slew or capacitance pin over 95% of its limit (Release run record). Not met yet: in the second pre-release build the second pass stopped (DPL-0036), and run again with the legalization fix it did not converge, since the nets round lane 0's column-sum SRAM (C14) read 0.59 ns faster in the pass's own timing than extracted
    * - C14
      - The placer reads nets across an SRAM as straight wires. It put lane 0's input scaler, half its accumulator and part of its control above lane 0's column-sum SRAM, whose pins face south: 168 nets crossed that SRAM and routed round its end, up to 1,600 um for 200 to 440 um of half-perimeter, and ``held_sum[14]_reg/Q`` carried 301 fF. The tree stage's legalization also moved about 2,700 cells over 20 um, which cost the accumulator about 2 ns between placement and the tree.
      - medium

@@ -42,7 +42,7 @@ Changes after the first pre-release build
 - A clock gate or leaf moved far up the tree gets a buffer beside it.
 - ``make stage-reports`` writes the worst register paths at placement, tree and global route and the offsets between each lane's gated branches.
 
-The second pre-release build, a clean ``make signoff`` of 2e20df4, stopped in the second repair pass (DPL-0036 on two upsized registers) after 2 h 17 min, before sign-off (``runs/release.rst``). Before routing it met the accumulator's figures (+2.8/+3.2 ns at placement, +1.4/+1.3 ns at the tree, +0.56/+0.63 ns at global route); after routing, lane 0's BIST token timer paths, from a register above lane 0's column-sum SRAM, were 0.178 ns short after the first repair pass (C14, open). Closing the band above each column-sum SRAM to placement, the fix tried for that, crowded the die's centre and broke the tree stage (-9.046 ns), and was reverted.
+The second pre-release build, a clean ``make signoff`` of 2e20df4, stopped in the second repair pass (DPL-0036 on two upsized registers) after 2 h 17 min, before sign-off (``runs/release.rst``). Before routing it met the accumulator's figures (+2.8/+3.2 ns at placement, +1.4/+1.3 ns at the tree, +0.56/+0.63 ns at global route); after routing, lane 0's BIST token timer paths, from a register above lane 0's column-sum SRAM, were 0.178 ns short after the first repair pass (C14, open). Closing the band above each column-sum SRAM to placement, the fix tried for that, crowded the die's centre and broke the tree stage (-9.046 ns), and was reverted. Run again on that build's routed database with the legalization fix, the second repair pass did not converge (24 violations before, 36 after): the pass's own timing read the token timer paths 0.59 ns faster than the extraction, and the upsized registers above the SRAM overloaded their scan nets. The repair margins of C13 therefore did not hold on this layout.
 
 Release 1.1
 -----------

@@ -24,7 +24,20 @@ The first repair pass read 81 violations: 7 setup endpoints, 55 hold endpoints, 
 
 The second pass read 24 violations and 7 endpoints within its margin, and upsized the 23 registers loaded over 90% of their limit (among them lane 0's ``held_sum`` and ``held_col`` registers above the SRAM) and buffered six nets. Two of the upsized registers, ``gen_lane[0].u_lane.u_vaccum.held_col[7]_reg`` and ``held_sum[27]_reg``, found no room among the locked cells, and the legalizer stopped the stage (DPL-0036); ``make signoff`` ended there with status 2 after 2 h 17 min, before fill, views and sign-off. The build's sign-off has therefore not been run, and release 1.2 has no pre-release of this candidate. The pass now frees the cells within 30 um of a changed cell when that legalization fails (1184a8e).
 
-To learn what the rest of the flow gives, the stages from the second pass on were run again on this build's ``5_3_eco.odb`` with that change (not a clean build, and not a pre-release); its figures are recorded below as far as it had reached when these records were written.
+To learn what the rest of the flow gives, the second pass was run again on this build's ``5_3_eco.odb`` with that change (not a clean build, and not a pre-release). The legalization with only the changed cells free failed again, the retry freed 3,712 cells within 30 um and legalized, and 169 nets were routed again; but the pass did not converge and stopped the stage (FLW-0860), with 36 violations after it against 24 before::
+
+                                   before        after
+    setup WNS slow (ns)            -0.178       -0.334
+    setup TNS slow (ns)            -0.914       -1.850
+    hold WNS fast (ns)              0.035        0.002
+    slew violations                     6           22
+    capacitance violations             12            8
+    violations in all                  24           36
+    setup gen_lane[0].u_lane.u_ctrl.token_timer[2]_reg/D -0.334 ns: from gen_lane[0].u_lane.u_vaccum.read_captured_reg/Q;
+      slowest stage _65254_/Y (sg13g2_nand4_1) 0.994 ns into 0.043 pF; the repair's own timing gave +0.259
+    slew gen_lane[0].u_lane.u_vaccum.held_sum[15]_reg/SCE 2.81 (limit 2.51): driver fanout11223/X (sg13g2_buf_1), 0.430 pF extracted
+
+Two causes show. The token timer paths run from a register above lane 0's column-sum SRAM to control below it, round the SRAM's end, and the pass's own timing of the nets it changes reads them 0.59 ns faster than the extraction, far beyond the 0.15 ns margin set from the first build's gap (design review C14). And the register rule's 23 upsized registers, most of them lane 0's ``held_sum`` and ``held_col`` above the SRAM, load their shared scan-enable and scan-data nets more heavily, and the freed cells lengthened those nets: 22 slew violations, up from 6. So on this layout the margins of C13 did not hold, and a clean build of the flow as it stands is expected to stop in the same pass. The next candidate has to take lane 0's accumulator and control off the far side of the SRAM (C14) before the repair rules can be judged.
 
 Release 1.2 pre-release, first build (d95647e)
 ----------------------------------------------

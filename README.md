@@ -4,7 +4,7 @@ Pompano-RSZ is a multi-ROI crop-and-resize engine for an industrial smart-camera
 
 ![Routed layout](doc/layout.png)
 
-**Status: not signed off.** Release 1.2 carries the register port of d1dda9e, which registers each access before it acts (interface document, section Access order). Its first pre-release build, a clean `make signoff` of d95647e (`runs/release.rst`), left two misses, which stand in `signoff/pending` with that build's views: setup 0.065 ns short at slow on lane 1's accumulator, and one register output at 301 fF against 300. The flow has changed since: synthesis maps the lane units one to an ABC run, so the accumulator's sums are no longer ripple-carry chains (design review C12; accumulator slack +2.8/+3.2 ns at placement, +1.4/+1.3 ns at the tree and +0.56/+0.63 ns at global route in the candidate 2e20df4, `runs/accumulator.rst`), and the repair passes work to margins set by the first build's gaps to sign-off (C13). The second pre-release build, a clean `make signoff` of 2e20df4, stopped in the second repair pass, where two upsized registers found no room (DPL-0036), before fill, views and sign-off; the pass's fix is in 1184a8e and has not been through a clean build. So the figures below are still the first build's, and the committed views and pending list belong to it. Lane 0's accumulator and control partly sit above lane 0's column-sum SRAM, and their nets route round it (C14, open): after routing they gave the second build's setup misses on lane 0's BIST token timer (-0.178 ns after the first repair pass). Release 1.1 (`doc/release_notes.rst`) was SIGNOFF FAIL with a register-bus setup miss, clock slew at typical and stale views. The RTL is frozen at commit f7381d9, and every later RTL change names its reason in its commit.
+**Status: not signed off.** Release 1.2 carries the register port of d1dda9e, which registers each access before it acts (interface document, section Access order). Its first pre-release build, a clean `make signoff` of d95647e (`runs/release.rst`), left two misses, which stand in `signoff/pending` with that build's views: setup 0.065 ns short at slow on lane 1's accumulator, and one register output at 301 fF against 300. The flow has changed since: synthesis maps the lane units one to an ABC run, so the accumulator's sums are no longer ripple-carry chains (design review C12; accumulator slack +2.8/+3.2 ns at placement, +1.4/+1.3 ns at the tree and +0.56/+0.63 ns at global route in the candidate 2e20df4, `runs/accumulator.rst`), and the repair passes work to margins set by the first build's gaps to sign-off (C13). The second pre-release build, a clean `make signoff` of 2e20df4, stopped in the second repair pass, where two upsized registers found no room (DPL-0036), before fill, views and sign-off; the pass's fix is in 1184a8e. Run again on that build's routed database with the fix (not a clean build), the pass legalized but did not converge (24 violations before, 36 after, setup -0.334 ns), so a clean build of the flow as it stands is expected to stop there too (`runs/release.rst`). So the figures below are still the first build's, and the committed views and pending list belong to it. Lane 0's accumulator and control partly sit above lane 0's column-sum SRAM, and their nets route round it (C14, open): after routing they gave the second build's setup misses on lane 0's BIST token timer (-0.178 ns after the first repair pass). Release 1.1 (`doc/release_notes.rst`) was SIGNOFF FAIL with a register-bus setup miss, clock slew at typical and stale views. The RTL is frozen at commit f7381d9, and every later RTL change names its reason in its commit.
 
 ## Targets and results
 
