@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. CI (``.ci/run`` on a clean checkout of 15d6a5c, with an empty HOME) took 21 min 19 s, over the 20 minutes aimed at; ``make regfile-latency`` takes about 50 s of it when run alone, and a run of d95647e beside a full build took 22 min 52 s. Slack is at the slow corner (setup) and the fast corner (hold), with the flow's own parasitics up to global route and extracted ones after it. Overflow is the global route's total, DRC the detailed router's count, and area the standard-cell area with the placement utilization over the core.
+Each row is one run of the flow that decided something. CI (``.ci/run`` on a clean checkout, with an empty HOME) took 19 min 35 s on 088eb90 with a repair stage running beside it, and 23 min 23 s and 23 min 45 s on f95d093 and 2e20df4 beside full builds (21 min 19 s on 15d6a5c); ``make regfile-latency`` takes about 50 s of it when run alone. The commits after 088eb90 change no file that ``make test`` runs. Slack is at the slow corner (setup) and the fast corner (hold), with the flow's own parasitics up to global route and extracted ones after it. Overflow is the global route's total, DRC the detailed router's count, and area the standard-cell area with the placement utilization over the core.
 
 .. list-table::
    :header-rows: 1
@@ -304,3 +304,12 @@ Each row is one run of the flow that decided something. CI (``.ci/run`` on a cle
      - 0
      - 0
      - 55,249 synthesized cells; figures after repair pass 1
+   * - second pass run again with the legalization fix (``release.rst``), not a clean build
+     - 1184a8e on the routed database of 2e20df4
+     - repair pass 2 (did not converge)
+     - -0.334
+     - -1.850
+     - +0.002
+     - 
+     - 0
+     - 36 violations after the pass, 24 before
