@@ -214,7 +214,9 @@ From north to south a column holds:
 
 Metal1 to Metal4 are blocked over the macros, so north-south wiring uses the channels between the SRAM columns, on Metal2 and Metal4. The traffic through them is kept small. The column sums (36 data bits with valid, index and line flags, about 50 nets a lane) come down into the middle band, and only the normalized pixel (24 bits with valid, first, beyond and parity) goes back up to the packer. Settings copies sit beside the units that use them. The BIST bus passes one lower channel once, from the pin registers in the south band to the lane stage in the middle band. The register file sits at the west edge beside its pins.
 
-In each slice, the column-sum read and write-back registers are placed under the upper SRAM's pins, the row-buffer read and write-back registers above the lower SRAM's pins, and the interpolator registers (the vertical result, its two weighted terms, the horizontal interpolator's previous result, its weighted term and its output) between them. A result bit ``b`` with ``f`` fraction bits goes to the slice of sum bit ``b - f``, and bits with no slice stack in the channel's lowest slice. A scan flop (18.24 um) is wider than the bit pitch, so each register takes two rows, even bits in one and odd bits in the other. After routing, each of these registers lies within 8 um of its slice position.
+In each slice, the column-sum read and write-back registers, and the accumulator's arriving and held sums (12 bits a channel, bit ``b`` of channel ``c`` in the slice of sum bit ``16c + b``), are placed under the upper SRAM's pins, the row-buffer read and write-back registers above the lower SRAM's pins, and the interpolator registers (the vertical result, its two weighted terms, the horizontal interpolator's previous result, its weighted term and its output) between them. A result bit ``b`` with ``f`` fraction bits goes to the slice of sum bit ``b - f``, and bits with no slice stack in the channel's lowest slice. A scan flop (18.24 um) is wider than the bit pitch, so each register takes two rows, even bits in one and odd bits in the other. After routing, each of these registers lies within 8 um of its slice position.
+
+The registers that drive a lane SRAM's address and enables (``sram_*`` in the accumulator and the row buffer) and the BIST lane enables are held at the mean of the SRAM pins that they drive, in the band between the lane's SRAMs. Lane control counts with the middle band when the floorplan script shares out the height, which puts the column-sum SRAMs 41.58 um further north than before. Left to the placer, lane 0's accumulator front end (its arriving and held sums, SRAM address and enables) sat beside the prescaler on the far side of its column-sum SRAM, and 99 nets of lane logic crossed an SRAM at placement. With these rules 14 do, and the choice between them and the other trials (lane control or the prescaler in the middle band alone, the accumulator's index and line registers in the slices as well) was made on those counts at placement (Floorplan run record). The remaining crossings are listed there by unit.
 
 Pins
 ----

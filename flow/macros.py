@@ -14,11 +14,10 @@ MIN_ROW_WIDTH = 14.0
 CHANNEL_DENSITY = 50.0
 
 # Bands of the data flow, the first matching pattern wins
-# The back-end settings copies in lane control go with the middle band units
-# that read them, and the BIST lane stages with the SRAMs.
+# Lane control goes with the middle band units whose rows, positions and
+# settings it keeps, and the BIST lane stages with the SRAMs.
 BANDS = [
-    ("middle", r"gen_lane\[\d+\]\.u_lane\.u_(vaccum|rowbuf|vinterp|hinterp|normalize)\."),
-    ("middle", r"gen_lane\[\d+\]\.u_lane\.u_ctrl\.(gen_bank|applied)"),
+    ("middle", r"gen_lane\[\d+\]\.u_lane\.u_(vaccum|rowbuf|vinterp|hinterp|normalize|ctrl)\."),
     ("middle", r"u_bist_if\.gen_lane\[\d+\]\."),
     ("south", r"u_bist_if\."),
     ("north", r""),

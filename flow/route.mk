@@ -65,11 +65,17 @@ reports-final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	exit $$status
 
 # Stage tables
-# Report only: the worst register-to-register paths at placement, at the tree
-# and at global route, and the offsets between the gated branches of each
-# lane's accumulator and row buffer at the tree and at global route.
+# Report only: the SRAM-crossing nets and a picture of the units at placement,
+# the worst register-to-register paths at placement, at the tree and at global
+# route, the offsets between the gated branches of each lane's accumulator and
+# row buffer at the tree and at global route, and the worst clock-gate enable
+# paths at global route.
 .PHONY: stage-reports
-stage-reports: $(BUILD)/3_place.odb $(BUILD)/4_cts.odb $(BUILD)/5_1_grt.odb flow/path_table.tcl flow/gate_offsets.tcl
+stage-reports: $(BUILD)/3_place.odb $(BUILD)/4_cts.odb $(BUILD)/5_1_grt.odb flow/path_table.tcl flow/gate_offsets.tcl \
+  flow/crossings.py flow/unit_map.py flow/cell_units.py flow/gate_enables.tcl
+	$(OPENROAD_PYTHON) -exit flow/crossings.py $(BUILD)/3_place.odb $(REPORTS)/crossings_place.rpt \
+	  > $(LOGS)/crossings_place.log
+	$(OPENROAD_PYTHON) -exit flow/unit_map.py $(BUILD)/3_place.odb $(REPORTS)/units_place.png > $(LOGS)/units_place.log
 	CHECK_ODB=$(BUILD)/3_place.odb CHECK_PARASITICS=placement REPORT=$(REPORTS)/path_table_place.rpt \
 	  $(OPENROAD) flow/path_table.tcl -log $(LOGS)/path_table_place.log
 	CHECK_ODB=$(BUILD)/4_cts.odb CHECK_PARASITICS=placement BUILT=1 REPORT=$(REPORTS)/path_table_cts.rpt \
@@ -80,6 +86,8 @@ stage-reports: $(BUILD)/3_place.odb $(BUILD)/4_cts.odb $(BUILD)/5_1_grt.odb flow
 	  $(OPENROAD) flow/gate_offsets.tcl -log $(LOGS)/gate_offsets_cts.log
 	CHECK_ODB=$(BUILD)/5_1_grt.odb CHECK_PARASITICS=global_routing REPORT=$(REPORTS)/gate_offsets_grt.rpt \
 	  $(OPENROAD) flow/gate_offsets.tcl -log $(LOGS)/gate_offsets_grt.log
+	CHECK_ODB=$(BUILD)/5_1_grt.odb CHECK_PARASITICS=global_routing REPORT=$(REPORTS)/gate_enables_grt.rpt \
+	  $(OPENROAD) flow/gate_enables.tcl -log $(LOGS)/gate_enables_grt.log
 
 # Parasitic fit
 # The layer and wire RC of the estimates are fitted to the extraction of a

@@ -16,6 +16,8 @@ Target = namedtuple("Target", "lane register bit position inst x y")
 REGISTERS = [
     Register("u_vaccum.read_data", r"u_vaccum\.read_data", "column_sums", "A_DOUT", 0, 16),
     Register("u_vaccum.write_data", r"u_vaccum\.write_data", "column_sums", "A_DIN", 0, 16),
+    Register("u_vaccum.held_sum", r"u_vaccum\.held_sum", "column_sums", "A_DIN", 0, 12),
+    Register("u_vaccum.arrival_sum", r"u_vaccum\.arrival_sum", "column_sums", "A_DIN", 0, 12),
     Register("u_vinterp.current", r"u_vinterp\.current", None, None, 0, 16),
     Register("u_vinterp.weighted_previous", r"u_vinterp\.weighted_previous", None, None, 4, 20),
     Register("u_vinterp.vert_data", r"u_vinterp\.vert_data(_q)?", None, None, 4, 21),
@@ -287,14 +289,10 @@ for inst in block.getInsts():
 if sorted(enables) != lanes:
     fail(f"BIST lane enables for lanes {sorted(enables)}, SRAMs for lanes {lanes}")
 
-for lane in lanes:
-    inst = enables[lane]
+def hold_at_pins(lane, inst, pins, register):
+    """Hold a register at the mean of the SRAM pins that it drives, between the lane's SRAMs."""
     upper = macros[(lane, "column_sums")]
     lower = macros[(lane, "row_buffer")]
-    pins = driven_macro_pins(inst)
-    if {pin.getInst().getName() for pin in pins} != {upper.getName(), lower.getName()}:
-        fail(f"lane {lane} BIST enable drives pins of {sorted({plain(p.getInst().getName()) for p in pins})}, "
-             f"not exactly its two SRAMs")
     centres = [pin.getBBox() for pin in pins]
     x_target = sum((box.xMin() + box.xMax()) // 2 for box in centres) // len(centres)
     y_target = sum((box.yMin() + box.yMax()) // 2 for box in centres) // len(centres)
@@ -307,9 +305,40 @@ for lane in lanes:
     inst.setLocation(x, y)
     inst.setPlacementStatus("FIRM")
     occupied.setdefault(y, []).append((x, x + width))
-    held.append(Target(lane, "u_bist_if.enable", 0, "", inst, x + width // 2, y))
+    held.append(Target(lane, register, 0, "", inst, x + width // 2, y))
+    return x, y, x_target, y_target
+
+
+for lane in lanes:
+    inst = enables[lane]
+    pins = driven_macro_pins(inst)
+    wanted = {macros[(lane, "column_sums")].getName(), macros[(lane, "row_buffer")].getName()}
+    if {pin.getInst().getName() for pin in pins} != wanted:
+        fail(f"lane {lane} BIST enable drives pins of {sorted({plain(p.getInst().getName()) for p in pins})}, "
+             f"not exactly its two SRAMs")
+    x, y, x_target, y_target = hold_at_pins(lane, inst, pins, "u_bist_if.enable")
     print(f"slices: lane {lane} {plain(inst.getName())} at ({x / dbu:.2f}, {y / dbu:.2f}), "
           f"{len(pins)} SRAM pins around ({x_target / dbu:.2f}, {y_target / dbu:.2f})")
+
+# SRAM control registers
+# The accumulator's SRAM address and enables were left to the placer, which put
+# lane 0's on the far side of its column-sum SRAM, next to the prescaler, and
+# their nets went round the macro's end. Each lane register whose name starts
+# with sram_ and that drives SRAM pins through logic is held at the mean of
+# those pins, in the band between the lane's SRAMs, like the BIST enables.
+for lane in lanes:
+    count = 0
+    for inst in block.getInsts():
+        match = re.match(LANE_PATTERN + r"u_(vaccum|rowbuf)\.sram_\w+(\[\d+\])?(_reg)?$", plain(inst.getName()))
+        if not match or int(match.group("lane")) != lane or inst.findITerm("Q") is None:
+            continue
+        pins = driven_macro_pins(inst)
+        if pins:
+            hold_at_pins(lane, inst, pins, plain(inst.getName()).split(".u_lane.")[1])
+            count += 1
+    if count == 0:
+        fail(f"lane {lane} has no SRAM control registers that drive SRAM pins")
+    print(f"slices: lane {lane} {count} SRAM control registers held at their pins")
 
 with open(targets_csv, "w", newline="") as handle:
     writer = csv.writer(handle)
