@@ -9,53 +9,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Loads of a clock net, each as x, y and pin, buffers included or left out
-proc clock_loads {net} {
-  set loads {}
-  foreach term [$net getITerms] {
-    if {![$term isOutputSignal]} {
-      lassign [$term getAvgXY] found x y
-      lappend loads [list $x $y [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"] \
-        [[[$term getInst] getMaster] getName]]
-    }
-  }
-  return $loads
-}
-
-proc spread {loads} {
-  set xs [lmap load $loads {lindex $load 0}]
-  set ys [lmap load $loads {lindex $load 1}]
-  expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}
-}
-
-# Loads halved across their wider spread until each group holds at most
-# size loads within limit um
-proc split_loads {loads size limit} {
-  if {[llength $loads] == 1 || ([llength $loads] <= $size && [spread $loads] <= $limit)} {
-    return [list $loads]
-  }
-  set xs [lmap load $loads {lindex $load 0}]
-  set ys [lmap load $loads {lindex $load 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set loads [lsort -real -index $axis $loads]
-  set half [expr {[llength $loads] / 2}]
-  return [concat [split_loads [lrange $loads 0 [expr {$half - 1}]] $size $limit] \
-    [split_loads [lrange $loads $half end] $size $limit]]
-}
-
-# A buffer at the centre of a group of loads
-proc buffer_group {group cell name} {
-  set x 0.0
-  set y 0.0
-  foreach load $group {
-    set x [expr {$x + [lindex $load 0] / double($::dbu) / [llength $group]}]
-    set y [expr {$y + [lindex $load 1] / double($::dbu) / [llength $group]}]
-  }
-  insert_buffer -buffer_cell $cell -load_pins [lmap load $group {lindex $load 2}] -location [list $x $y] \
-    -buffer_name $name -net_name ${name}_net
-}
+source flow/fanout.tcl
 
 # Dummy loads
 # The builder hangs dummy loads (clkload*, inverters and buffers with no output

@@ -22,7 +22,7 @@ $(BUILD)/3_3_scan.odb: $(BUILD)/3_2_gpl.odb flow/scan_stitch.py
 	$(OPENROAD_PYTHON) -exit flow/scan_stitch.py $< $@ $(REPORTS)/scan_chains.txt > $(LOGS)/3_3_scan.log
 
 # Detailed placement and repair, writing 3_4_dpl.odb, 3_5_repair.odb and the place_*.rpt reports on the way
-$(BUILD)/3_place.odb: $(BUILD)/3_3_scan.odb flow/repair.tcl constraints/func.sdc
+$(BUILD)/3_place.odb: $(BUILD)/3_3_scan.odb flow/repair.tcl flow/fanout.tcl constraints/func.sdc
 	DESIGN_DIR=$(BUILD) $(OPENROAD) flow/repair.tcl -log $(LOGS)/3_4_repair.log
 
 # Reports

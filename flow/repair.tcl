@@ -20,13 +20,38 @@ unset_case_analysis [get_ports scan_en]
 source flow/rc_layers.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+set block [ord::get_db_block]
+
 # Legal placement
 detailed_placement
 write_db $design_dir/3_4_dpl.odb
 
 # Electrical repair
-estimate_parasitics -placement
 buffer_ports
+
+# Scan enable
+# scan_en reaches about 8,000 flops and 90 clock gates, and no timing path
+# constrains it, so repair_design buffered it with sg13g2_buf_1 cells. In the
+# second pre-release build one of them drove 0.430 pF, and a register's SCE
+# pin read 2.81 ns of slew against its limit of 2.51, so every register that
+# the repair passes upsized pushed a scan pin over. The net behind the port
+# buffer gets a tree of its own: pins in groups of at most 8 (the kit's fanout
+# limit) within 100 um, each behind a sg13g2_buf_2, and each level above in
+# groups of 8 behind a sg13g2_buf_4. The buffers that timing-driven placement
+# put on it go first. The tree is built before the parasitics are estimated,
+# since each insertion would otherwise estimate the whole net again.
+set ::dbu [$block getDbUnitsPerMicron]
+source flow/fanout.tcl
+set scan_enable [[$block findBTerm scan_en] getNet]
+set port_loads [$scan_enable getITerms]
+if {[llength $port_loads] == 1 && [[lindex $port_loads 0] isInputSignal] &&
+    [string match sg13g2_buf_* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  set scan_enable [[[[lindex $port_loads 0] getInst] findITerm X] getNet]
+}
+set scan_removed [strip_tree $scan_enable]
+set scan_buffers [llength [fanout_tree $scan_enable sg13g2_buf_2 100 scan_en_leaf sg13g2_buf_4 scan_en_tree]]
+utl::info FLW 840 "The scan enable tree took $scan_buffers buffers, in place of $scan_removed from placement."
+estimate_parasitics -placement
 repair_design
 
 # Setup repair
@@ -36,7 +61,6 @@ repair_timing -setup
 # repair_timing can string dozens of rebuffer cells along a side path and then fail on it.
 # Every run of three or more is taken out, and the setup repair runs once more without
 # buffering so that it cannot build them again.
-set block [ord::get_db_block]
 set chained {}
 foreach inst [$block getInsts] {
   if {![string match rebuffer* [$inst getName]]} {

@@ -11,7 +11,7 @@ cts: $(BUILD)/4_cts.odb
 $(BUILD)/4_1_tree.odb: $(BUILD)/3_place.odb flow/tree.tcl flow/common.tcl constraints/func.sdc
 	$(OPENROAD) flow/tree.tcl -log $(LOGS)/4_1_tree.log
 
-$(BUILD)/4_cts.odb: $(BUILD)/4_1_tree.odb flow/cts.tcl flow/clock_skew.tcl flow/common.tcl constraints/func.sdc
+$(BUILD)/4_cts.odb: $(BUILD)/4_1_tree.odb flow/cts.tcl flow/fanout.tcl flow/clock_skew.tcl flow/common.tcl constraints/func.sdc
 	$(OPENROAD) flow/cts.tcl -log $(LOGS)/4_cts.log
 
 # Global and detailed route
@@ -59,6 +59,8 @@ reports-final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	  $(OPENROAD) flow/check_clocks.tcl -log $(LOGS)/check_clocks.log || status=1; \
 	CHECK_ODB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/6_final_CORNER.spef \
 	  $(OPENROAD) flow/check_sram_hold.tcl -log $(LOGS)/check_sram_hold.log || status=1; \
+	CHECK_ODB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/6_final_CORNER.spef \
+	  $(OPENROAD) flow/check_scan_enable.tcl -log $(LOGS)/check_scan_enable.log || status=1; \
 	$(PYTHON_EXE) flow/check_gds_layers.py $(BUILD)/6_final.gds pompano_rsz \
 	  > $(REPORTS)/check_gds_layers.rpt || status=1; \
 	cat $(REPORTS)/check_gds_layers.rpt; \
