@@ -237,6 +237,12 @@ proc legalize_changed {block moving} {
       }
     }
     set locked $still
+    # More than a few hundred freed cells show that placement left no room
+    # where the repair works: the rerun of the second build's pass freed 3,712
+    # and did not converge. That is fixed at placement, so the stage stops.
+    if {$freed > 300} {
+      utl::error FLW 826 "Legalization needed $freed cells freed near the changed cells (at most 300): placement leaves no room there."
+    }
     utl::info FLW 825 "Freed $freed cells within 30 um of the changed cells and legalized again."
     detailed_placement
   }
@@ -661,6 +667,7 @@ proc eco_pass {params} {
 
   # Slack as the repair sees it
   set predicted [endpoint_slacks max slow 0.5]
+  set repair_setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
 
   lassign [changed_cells $block $masters] added resized removed moving
   utl::info FLW 821 "Repair added $added cells, resized $resized and removed $removed."
@@ -678,6 +685,9 @@ proc eco_pass {params} {
   timing_reports $prefix ""
 
   set notes [list "cells added $added, resized $resized, removed $removed" "nets rerouted $rerouted"]
+  # The gap between the pass's own timing and the extraction that follows it
+  lappend notes [format "setup WNS slow as the repair saw it %.3f ns, on the extraction after it %.3f ns (gap %.3f ns)" \
+    $repair_setup [dict get $after setup_wns] [expr {$repair_setup - [dict get $after setup_wns]}]]
   if {$targeted} {
     lappend notes "registers upsized by rule $upsized, buffers on violator nets $buffered"
   }
