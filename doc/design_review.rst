@@ -3,7 +3,7 @@ Pompano-RSZ design review
 
 The plan was reviewed against the statement of work before design work started, in three readings: ordinary operation, limits and mode changes, and the budgets. A second reading of the plan and the requirements found the cases C1 to C5. Each of these findings was checked against the plan and has its fix in the specification. A finding stays open until the test or run in its row exists and passes. The results of those tests and runs are in the README and in ``runs/``.
 
-The cases C6 to C8 concern the BIST token of the RTL's lane control and were found by directed runs after release 1.0. C6 and C7 are closed by the check and the run in their rows. C8 failed its run on the RTL of release 1.0, and the fix in its row is in the RTL of release 1.1. C9 to C11 come from the sign-off and the global-route databases of release 1.1 and of the clock tree trials that followed it (Clock trees run record, section Trees judged at global route). Their fixes are in release 1.2. C12 to C14 come from the release 1.2 pre-release build of d95647e and the trials that followed it (Accumulator sums run record); C14 is open.
+The cases C6 to C8 concern the BIST token of the RTL's lane control and were found by directed runs after release 1.0. C6 and C7 are closed by the check and the run in their rows. C8 failed its run on the RTL of release 1.0, and the fix in its row is in the RTL of release 1.1. C9 to C11 come from the sign-off and the global-route databases of release 1.1 and of the clock tree trials that followed it (Clock trees run record, section Trees judged at global route). Their fixes are in release 1.2. C12 to C14 come from the release 1.2 pre-release build of d95647e and the trials that followed it (Accumulator sums run record), C15 and C16 from the second pre-release build of 2e20df4 and the trials after it (Floorplan, Clock trees and Scan enable run records). C14 and C15 are partly closed.
 
 .. list-table::
    :header-rows: 1
@@ -137,10 +137,20 @@ The cases C6 to C8 concern the BIST token of the RTL's lane control and were fou
    * - C13
      - The post-route repair passes ran only on violations and worked to margins below the gap to sign-off's extraction: the last pass read +0.072 ns on a path that sign-off read at -0.065 ns, and read a register output under its 300 fF limit that sign-off read at 301 fF. The register rule upsized only masters with a violator.
      - medium
-     - Both passes take a setup margin of 0.15 ns and run on any endpoint within it. The targeted pass upsizes every register over 90% of its Liberty capacitance limit and runs on any (``flow/eco.tcl``, ``flow/eco2.tcl``, ``flow/eco_common.tcl``).
+     - Both passes take a setup margin of 0.15 ns and run on any endpoint within it. The targeted pass upsizes every register over 90% of its Liberty capacitance limit and runs on any (``flow/eco.tcl``, ``flow/eco2.tcl``, ``flow/eco_common.tcl``). Each pass's summary gives its own worst slack beside the extraction after it, and a legalization that needs more than 300 cells freed stops the stage. The passes still time their changed nets on placement estimates, not on their incremental global route.
      - sign-off setup and electrical of a release 1.2 pre-release build, with no slew or capacitance pin over 95% of its limit (Release run record). Not met yet: in the second pre-release build the second pass stopped (DPL-0036), and run again with the legalization fix it did not converge, since the nets round lane 0's column-sum SRAM (C14) read 0.59 ns faster in the pass's own timing than extracted
    * - C14
      - The placer reads nets across an SRAM as straight wires. It put lane 0's input scaler, half its accumulator and part of its control above lane 0's column-sum SRAM, whose pins face south: 168 nets crossed that SRAM and routed round its end, up to 1,600 um for 200 to 440 um of half-perimeter, and ``held_sum[14]_reg/Q`` carried 301 fF. The tree stage's legalization also moved about 2,700 cells over 20 um, which cost the accumulator about 2 ns between placement and the tree.
      - medium
-     - Open. Closing the band above each column-sum SRAM to global placement cut the crossings to 56 but crowded the centre, and the tree's legalization then moved 10,693 cells over 20 um (setup -9.046 ns at the tree); it was reverted. Locking the critical cells during the tree's legalization did not reduce the displacement. The repair pass's register rule takes the loaded outputs meanwhile.
-     - the SRAM-crossing count and the displacement figures of the Accumulator sums run record
+     - Partly closed. The accumulator's arriving and held sums take rows in the slices under the column-sum SRAM, the SRAM address and enable registers are held at the pins that they drive, and lane control counts with the middle band for the band heights (``flow/slices.py``, ``flow/macros.py``; specification, section Floorplan). Nets of lane logic crossing an SRAM at placement fell from 99 to 14 (``flow/crossings.py``); 9 of the rest are the accumulator's line index, and the register file still straddles lane 0's column-sum SRAM on 49 nets. Closing the band above each column-sum SRAM had crowded the centre and was reverted. The tree's displacement is C15.
+     - the crossing counts by unit of the Floorplan run record; the detour count after routing of a candidate build (not yet run)
+   * - C15
+     - The tree stage cost the placement it started from. The builder clusters sinks only on trees of more than 200 register sinks, so under every clock gate its leaves spread over hundreds of microns, and the leaf step cut them into 3,503 buffers of two or three sinks; with the builder's own buffers the trees took 6,625 cells and 181,008 um2, five or six levels below each gate, and their legalization moved 3,532 cells over 20 um (second pre-release build, 2e20df4). The gates took their clocks 0.8 to 1.0 ns ahead of their registers, and their enables were the worst paths at global route.
+     - medium
+     - The builder's buffers are not legalized in its own stage. Under each gate that reaches registers only they are removed and the tree is built again with the gate where placement put it: sinks packed into groups of 8 within 90 um, levels of 8 above, groups split first across SRAMs, and crossing buffers on the feed wires of moved gates (``flow/tree.tcl``, ``flow/cts.tcl``, ``flow/fanout.tcl``). The leaf span target is 120 um (specification, Clock trees). In trial TR8: 3,445 tree cells, 80,115 um2, four levels below a gate, 766 cells moved over 20 um. Open: 766 is over the aim of 500, ``clk_core`` skew grows from 0.48 ns on the tree's estimate to 0.72 ns at global route, ``clk_fabric`` skew is 0.69 ns at the tree, and setup after the global-route repair is +0.000 ns against the +0.15 ns a candidate needs.
+     - the trials of the Clock trees run record (section Trees that leave the logic in place), ``check_clocks.tcl``, ``flow/tree_cells.py`` and ``flow/gate_enables.tcl`` in ``make stage-reports``
+   * - C16
+     - ``scan_en`` is held constant in both modes, so no timing path constrains it, and the placement repair buffered its 8,032 pins with ``sg13g2_buf_1`` cells. One drove 0.430 pF, and a register's scan enable read 2.81 ns at slow against its 2.51 ns limit, so every register that a repair pass upsized pushed a scan pin further over.
+     - medium
+     - The placement repair builds ``scan_en`` as a tree by position: at most 8 pins within 100 um behind a ``sg13g2_buf_2``, levels of 8 above behind ``sg13g2_buf_4`` (``flow/repair.tcl``). ``flow/check_scan_enable.tcl`` holds every pin of the tree to 80% of its Liberty limit on the extracted layout.
+     - ``check_scan_enable.tcl`` in ``make reports-final``: it fails on the second pre-release build's first repair pass (5 pins over, 2.056 ns) and passed on the placement of floorplan trial F5 (0.757 ns worst); Scan enable run record

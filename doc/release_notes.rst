@@ -44,6 +44,17 @@ Changes after the first pre-release build
 
 The second pre-release build, a clean ``make signoff`` of 2e20df4, stopped in the second repair pass (DPL-0036 on two upsized registers) after 2 h 17 min, before sign-off (``runs/release.rst``). Before routing it met the accumulator's figures (+2.8/+3.2 ns at placement, +1.4/+1.3 ns at the tree, +0.56/+0.63 ns at global route); after routing, lane 0's BIST token timer paths, from a register above lane 0's column-sum SRAM, were 0.178 ns short after the first repair pass (C14, open). Closing the band above each column-sum SRAM to placement, the fix tried for that, crowded the die's centre and broke the tree stage (-9.046 ns), and was reverted. Run again on that build's routed database with the legalization fix, the second repair pass did not converge (24 violations before, 36 after): the pass's own timing read the token timer paths 0.59 ns faster than the extraction, and the upsized registers above the SRAM overloaded their scan nets. The repair margins of C13 therefore did not hold on this layout.
 
+Changes after the second pre-release build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+None of these has been built to sign-off yet; their figures come from trials up to global route (``runs/floorplan.rst``, ``runs/clock_trees.rst``, ``runs/scan_enable.rst``).
+
+- Floorplan: the accumulator's arriving and held sums take rows in the slices, the SRAM address and enable registers are held at their pins, and lane control counts with the middle band. Nets of lane logic that cross an SRAM at placement fell from 99 to 14 (design review C14).
+- Clock trees: the builder's buffers are legalized once, after the rework; every gate that reaches registers only gets its tree built again from its sinks, packed 8 to a leaf within 90 um, with the gate at their centre; groups are split across SRAMs, and feed wires across an SRAM get a buffer at its end. The leaf span target is 120 um. In trial TR8 the tree took 3,445 cells (80,115 um2) against 6,625 (181,008 um2), and moved 766 cells over 20 um against 3,532 (C15, partly closed).
+- Scan enable: a buffer tree by position, and ``check_scan_enable.tcl`` in the final checks (C16).
+- Repair passes: each summary gives the pass's own worst slack beside the extraction after it, and a legalization that needs more than 300 cells freed stops the stage.
+- ``make stage-reports`` adds the SRAM-crossing nets by unit, a placement picture by unit, the trees' cells and the worst clock-gate enable paths.
+
 Release 1.1
 -----------
 

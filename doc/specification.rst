@@ -167,21 +167,24 @@ register skew                       at most 0.6 ns                 at most 0.6 n
 port registers from the mean        within 0.4 ns                  within 0.4 ns
 sink transition                     at most 120 ps                 at most 120 ps
 buffer and gate pin transition      at most 300 ps                 at most 300 ps
-leaf net span (half-perimeter)      at most 60 um                  at most 60 um
+leaf net span (half-perimeter)      at most 120 um                 at most 120 um
 SRAM clock lead                     0.8 to 1.1 ns (R5)             none
 =================================== ============================== ==================================
 
 Port registers are held at slow, fast and typical, in both modes. Sign-off holds clock slew to 150 ps at the typical corner and port registers to 0.5 ns, and the margins above were set to cover the difference between the tree's estimates and the extracted layout. On the release 1.1 layout that difference was larger than planned: register skew grew from 0.52 to 0.63 ns on ``clk_core`` and from 0.30 to 0.68 ns on ``clk_fabric``, and sink slew at slow from 100 to 202 ps (Release build run record).
 
+The leaf span target was 60 um, set when a 250 um leaf gave 350 ps of clock slew at slow. Eight slice registers at the bit pitch span 79 um, so leaves built to 60 um hold three or four of them. In the tree trials of release 1.2 (Clock trees run record, trials TR8 and TR9 on the same placement), leaves packed within 60 um took 2,187 gated leaves against 1,553 within 90 um, their tree stage moved 1,097 cells over 20 um against 766, and lane 0's accumulator kept 1.93 ns of setup slack at the tree against 2.67. Within 90 um the worst sink slew at slow was 105.5 ps at global route, under the 120 ps target, with leaf nets of up to 106.1 um. The target is therefore 120 um.
+
 The builder (``clock_tree_synthesis``) buffers the trunk every 100 um with ``sg13g2_buf_4`` to ``sg13g2_buf_16``. It clusters sinks in groups of at most 8, the kit's fanout limit, within 60 um, but only on a tree of more than 200 register sinks. Every gated branch has fewer, so its leaves are the last regions of an H-tree, each of up to 8 sinks over as much as 500 um. The builder's regions also ignore the SRAMs. Metal1 to Metal4 are blocked over a macro and Metal5 runs east-west, so a clock wire from one side of an SRAM to the other goes round the SRAM's end, up to 580 um further than the estimate. The tree stage therefore reworks the builder's tree before it balances it:
 
 - the builder's dummy loads are removed, since the balance below replaces them;
+- every clock gate whose output reaches registers only gets its tree built again: the builder's buffers below it are removed, the gate goes to the centre of its sinks, as the builder places it, the sinks are packed by position into groups of at most 8 within 90 um, each behind a ``sg13g2_buf_4`` at its centre, and those leaves go in groups of 8 behind ``sg13g2_buf_8`` cells up to the gate. A group that would straddle an SRAM is split there first. The trees that reach other gates or SRAMs stay as the builder made them, since the SRAM clocks take their lead by moving up them, and the builder's buffers are not legalized before this rework;
 - each clock port drives a wire to a root buffer near the die centre, so a ``sg13g2_buf_16`` is placed beside the port, with repeaters every 300 um at most on its wire to the root;
 - a clock gate (``sg13g2_slgcp_1``) is a weak driver and the builder hangs ``sg13g2_buf_16`` inputs on it, so every gate that drives buffers gets a ``sg13g2_buf_4`` beside it, and a ``sg13g2_buf_16`` behind that where it drove more than one buffer;
 - a net over a fanout of 8 is split by position in both axes;
 - a net whose loads lie over 300 um from its driver keeps the group nearest the driver, and each other group within 100 um gets a ``sg13g2_buf_8`` at its centre. A net that is one far group gets repeaters every 300 um at most;
-- the sinks of every leaf are grouped within 50 um, each group behind a ``sg13g2_buf_4`` at its centre, so that no leaf net spans more than 60 um;
-- loads across an SRAM from their driver get a ``sg13g2_buf_8`` at the SRAM's end that faces the channel, on their side, so that the estimate follows the route.
+- the leaves of the builder's other trees are packed the same way, at most 8 sinks within 90 um behind a ``sg13g2_buf_4``;
+- loads across an SRAM from their driver get a ``sg13g2_buf_8`` at the SRAM's end that faces the channel, on their side, so that the estimate follows the route. The feed wire of a gate or leaf moved up the tree (below) gets the same.
 
 The builder balances each gate's branch against the free-running flops only coarsely. On release 1.0 lane 0's root-gated flops came 0.6 ns early and lane 1's 0.6 ns late. The branches are therefore balanced after the tree, against the free-running flops' mean at slow. A branch that comes early gets ``sg13g2_buf_2`` cells at its gate's clock pin. A branch that comes late has its gate reconnected higher up the tree, never past another gate, through a ``sg13g2_buf_16`` at the new node, so that the long wire to the gate does not load the trunk, and then delay cells as before. Branches within 0.1 ns are left alone. The same move is then made for every gate inside a branch, from the top down, on the registers that no lower gate clocks. Leaves whose registers come more than 0.15 ns before their clock's mean get up to four ``sg13g2_buf_2`` cells ahead of their buffer.
 

@@ -65,9 +65,10 @@ foreach clock {clk_core clk_fabric} {
 # Fanout and leaf span on every net of both trees
 # The kit's Liberty allows a fanout of 8, and sign-off holds clock nets to it.
 # A leaf is a net that drives a register or macro clock pin, and its span is
-# the half-perimeter around its driver and loads. The tree plan clusters
-# sinks within 60 um. Every pin of the trees is kept for the slew check.
-set leaf_limit 60
+# the half-perimeter around its driver and loads. The tree plan packs sinks
+# within 90 um and holds leaf nets to 120 um (specification, Clock trees).
+# Every pin of the trees is kept for the slew check.
+set leaf_limit 120
 set clock_nets 0
 set wide_nets 0
 set tree_pins {}

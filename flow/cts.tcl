@@ -34,6 +34,74 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 835 "Removed $dummy_loads dummy clock loads."
 
+# Gated branches
+# The builder clusters sinks only on a tree of more than 200 register sinks.
+# Every gated branch has fewer, so its leaves were H-tree regions of up to 8
+# sinks over as much as 500 um, with five or six buffer levels under the gate,
+# and the leaf step below cut them into groups of two or three: 3,503 leaf
+# buffers in the second pre-release build, whose tree stage moved 3,532 cells
+# over 20 um. The builder still builds every tree, so that its balance of the
+# ports' trees allows for the gated ones (a trial that limited it to the other
+# trees left the gated branches 0.8 ns late), but each gate whose output
+# reaches registers only gets its tree again here. The builder's buffers below
+# the gate are removed, the gate goes to the centre of its sinks (as the
+# builder puts it), the sinks are packed by position into groups of 8 (the
+# kit's fanout limit) within leaf_span um, each behind a sg13g2_buf_4 at its
+# centre, and those leaves go in groups of 8 behind sg13g2_buf_8 cells up to
+# the gate. Slice registers stand at the 11.24 um bit pitch, so 8 of them span
+# 79 um in x, and the span is 90 um; the 50 um of the earlier leaf step left
+# groups of three. A trial that left each gate where placement put it, next
+# to its enable logic, met setup at the tree but came out worse at global
+# route (setup -0.041 against +0.000 ns, hold -0.065 against -0.053 ns), with
+# 13 tree pins over 300 ps on the long wires from the gates. Trees that reach
+# other gates or SRAMs, such as each lane's root gate, stay as the builder
+# made them: the SRAM clocks get their lead by moving up them (below), and a
+# trial that rebuilt those too left no node early enough (SRAM clocks 0.18 to
+# 0.43 ns late at slow).
+set leaf_span 90
+set branch_removed 0
+set branch_built 0
+set branch_leaves 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set net [[$gate findITerm GCLK] getNet]
+  lassign [tree_parts $net] buffers sinks
+  set registers_only 1
+  foreach term $sinks {
+    set master [[$term getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_slgcp_* [$master getName]]} {
+      set registers_only 0
+    }
+  }
+  if {!$registers_only} {
+    continue
+  }
+  incr branch_removed [strip_tree $net]
+  # The legalization below finds the gate a site.
+  set x 0
+  set y 0
+  foreach term $sinks {
+    lassign [$term getAvgXY] found sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  if {[llength $sinks]} {
+    $gate setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $gate setPlacementStatus PLACED
+  }
+  foreach buffer [fanout_tree $net sg13g2_buf_4 $leaf_span clock_leaf sg13g2_buf_8 clock_branch] {
+    set inst [sta::sta_to_db_inst $buffer]
+    [[$inst findITerm X] getNet] setSigType CLOCK
+    incr branch_built
+    if {[string match clock_leaf* [$inst getName]]} {
+      incr branch_leaves
+    }
+  }
+}
+utl::info FLW 842 "Gated branches: removed $branch_removed builder buffers, built $branch_built, $branch_leaves of them leaves."
+
 # Clock ports
 set port_buffers {}
 # The builder puts each root buffer at the centre of its sinks, about 950 um
@@ -168,15 +236,13 @@ foreach net [$block getNets] {
   }
 }
 # Leaves
-# The builder clusters sinks within the 60 um diameter only on a tree of more
-# than 200 register sinks. Every gated branch has fewer, so its leaves are the
-# H-tree's last regions of up to 8 sinks, which spanned up to 500 um (lane 0's
-# accumulator leaves between its SRAMs routed at 200 ps of slew). The sinks of
-# every leaf are grouped within 50 um, each group behind a buffer at its
-# centre, so every leaf net stays inside the 60 um of the tree plan after
-# legalization (groups of 55 um came to 62 um on five leaves). Leaves that are already short get their buffer as well: in a
-# trial that buffered only the long ones, those registers came 0.13 ns later
-# than the rest and the skew rose from 0.56 to 0.76 ns.
+# The leaves of the builder's trees (the free-running registers of clk_core,
+# clk_fabric, and the few registers on the trees that reach gates) are packed
+# the same way, at most 8 sinks within leaf_span um, each group behind a
+# buffer at its centre. The gated branches built above are left alone. Leaves
+# that are already short get their buffer as well: in a trial that buffered
+# only the long ones, those registers came 0.13 ns later than the rest and the
+# skew rose from 0.56 to 0.76 ns.
 proc clock_sink {term} {
   set master [[$term getInst] getMaster]
   expr {[$master isBlock] || ![string match sg13g2_buf_* [$master getName]] &&
@@ -186,7 +252,7 @@ proc clock_sink {term} {
 set leaf_buffers 0
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
-  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [string match clock_leaf* [[$driver getInst] getName]]} {
     continue
   }
   set sinks 0
@@ -204,7 +270,7 @@ foreach net [$block getNets] {
       lappend loads $load
     }
   }
-  foreach group [split_loads $loads 8 50] {
+  foreach group [pack_loads $loads 8 $leaf_span] {
     buffer_group $group sg13g2_buf_4 clock_leaf
     incr leaf_buffers
   }
@@ -219,44 +285,54 @@ foreach net [$block getNets] {
 # tree. Loads across an SRAM from their driver get a buffer at the SRAM's end
 # that faces the channel, on their side, so the estimate follows the route.
 set core_box [$block getCoreArea]
-set crossing_buffers 0
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} {
-    continue
-  }
-  set box [$macro getBBox]
-  if {[$box xMin] - [$core_box xMin] > [$core_box xMax] - [$box xMax]} {
-    set end_x [expr {[$box xMin] - 5 * $dbu}]
-  } else {
-    set end_x [expr {[$box xMax] + 5 * $dbu}]
-  }
-  foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+proc buffer_crossings {nets} {
+  global block dbu core_box
+  set added 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
       continue
     }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    if {$driver_x <= [$box xMin] || $driver_x >= [$box xMax]} {
-      continue
+    set box [$macro getBBox]
+    if {[$box xMin] - [$core_box xMin] > [$core_box xMax] - [$box xMax]} {
+      set end_x [expr {[$box xMin] - 5 * $dbu}]
+    } else {
+      set end_x [expr {[$box xMax] + 5 * $dbu}]
     }
-    set across {}
-    foreach load [clock_loads $net] {
-      lassign $load x y
-      if {$x > [$box xMin] && $x < [$box xMax] &&
-          min($y, $driver_y) < [$box yMin] && max($y, $driver_y) > [$box yMax]} {
-        lappend across [lindex $load 2]
+    foreach net $nets {
+      set driver [$net getFirstOutput]
+      if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+        continue
       }
+      lassign [$driver getAvgXY] found driver_x driver_y
+      if {$driver_x <= [$box xMin] || $driver_x >= [$box xMax]} {
+        continue
+      }
+      set across {}
+      foreach load [clock_loads $net] {
+        lassign $load x y
+        if {$x > [$box xMin] && $x < [$box xMax] &&
+            min($y, $driver_y) < [$box yMin] && max($y, $driver_y) > [$box yMax]} {
+          lappend across [lindex $load 2]
+        }
+      }
+      if {![llength $across]} {
+        continue
+      }
+      set end_y [expr {$driver_y < [$box yMin] ? [$box yMax] + 5 * $dbu : [$box yMin] - 5 * $dbu}]
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $across \
+        -location [list [expr {$end_x / double($dbu)}] [expr {$end_y / double($dbu)}]] \
+        -buffer_name clock_crossing -net_name clock_crossing_net]
+      # The new net is checked against the macros that follow, since a lane's
+      # two SRAMs share their x span.
+      set crossing_net [[[sta::sta_to_db_inst $buffer] findITerm X] getNet]
+      $crossing_net setSigType CLOCK
+      lappend nets $crossing_net
+      incr added
     }
-    if {![llength $across]} {
-      continue
-    }
-    set end_y [expr {$driver_y < [$box yMin] ? [$box yMax] + 5 * $dbu : [$box yMin] - 5 * $dbu}]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $across \
-      -location [list [expr {$end_x / double($dbu)}] [expr {$end_y / double($dbu)}]] \
-      -buffer_name clock_crossing -net_name clock_crossing_net
-    incr crossing_buffers
   }
+  return $added
 }
+set crossing_buffers [buffer_crossings [$block getNets]]
 
 utl::info FLW 836 "Clock ports, gates, fanout, long nets, leaves and crossings took [expr {2 + $gate_buffers + $split_buffers + $long_buffers + $leaf_buffers + $crossing_buffers}] buffers."
 detailed_placement
@@ -318,6 +394,19 @@ proc retime_gate {gate early {input CLK}} {
           -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]] \
           -buffer_name clock_local -net_name clock_local_net
       }
+      # A feed wire across an SRAM goes round the SRAM's end, as the tree's
+      # own nets do (below). In a trial a port-register leaf's local buffer
+      # north of lane 0's column-sum SRAM hung from a feed buffer south of
+      # it, and its input read 574 ps at global route.
+      set feed_nets {}
+      set net [[$gate findITerm $input] getNet]
+      while {[set driver [$net getFirstOutput]] ne "NULL" &&
+             [regexp {^clock_(local|feed)} [[$driver getInst] getName]]} {
+        $net setSigType CLOCK
+        lappend feed_nets $net
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      incr ::crossing_buffers [buffer_crossings $feed_nets]
       estimate_parasitics -placement
       set now [{*}$early]
     }
@@ -619,6 +708,8 @@ puts $summary "fabric delay buffers $delay_buffers"
 puts $summary "clock split buffers $split_buffers"
 puts $summary "clock gate drive buffers $gate_buffers"
 puts $summary "long clock net buffers $long_buffers"
+puts $summary "gated branch buffers removed $branch_removed"
+puts $summary "gated branch buffers built $branch_built ($branch_leaves leaves)"
 puts $summary "clock leaf buffers $leaf_buffers"
 puts $summary "SRAM crossing buffers $crossing_buffers"
 puts $summary "early leaf delay cells $leaf_delays"

@@ -68,16 +68,17 @@ reports-final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
 # Stage tables
 # Report only: the SRAM-crossing nets and a picture of the units at placement,
-# the worst register-to-register paths at placement, at the tree and at global
-# route, the offsets between the gated branches of each lane's accumulator and
-# row buffer at the tree and at global route, and the worst clock-gate enable
-# paths at global route.
+# the clock trees' cells, the worst register-to-register paths at placement,
+# at the tree and at global route, the offsets between the gated branches of
+# each lane's accumulator and row buffer at the tree and at global route, and
+# the worst clock-gate enable paths at global route.
 .PHONY: stage-reports
 stage-reports: $(BUILD)/3_place.odb $(BUILD)/4_cts.odb $(BUILD)/5_1_grt.odb flow/path_table.tcl flow/gate_offsets.tcl \
-  flow/crossings.py flow/unit_map.py flow/cell_units.py flow/gate_enables.tcl
+  flow/crossings.py flow/unit_map.py flow/cell_units.py flow/gate_enables.tcl flow/tree_cells.py
 	$(OPENROAD_PYTHON) -exit flow/crossings.py $(BUILD)/3_place.odb $(REPORTS)/crossings_place.rpt \
 	  > $(LOGS)/crossings_place.log
 	$(OPENROAD_PYTHON) -exit flow/unit_map.py $(BUILD)/3_place.odb $(REPORTS)/units_place.png > $(LOGS)/units_place.log
+	$(OPENROAD_PYTHON) -exit flow/tree_cells.py $(BUILD)/4_cts.odb $(REPORTS)/tree_cells.rpt > $(LOGS)/tree_cells.log
 	CHECK_ODB=$(BUILD)/3_place.odb CHECK_PARASITICS=placement REPORT=$(REPORTS)/path_table_place.rpt \
 	  $(OPENROAD) flow/path_table.tcl -log $(LOGS)/path_table_place.log
 	CHECK_ODB=$(BUILD)/4_cts.odb CHECK_PARASITICS=placement BUILT=1 REPORT=$(REPORTS)/path_table_cts.rpt \

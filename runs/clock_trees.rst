@@ -258,3 +258,64 @@ lane, unit       launch to capture       tree (ns)   global route (ns)
 ================ ======================= =========== ===========
 
 The gate means of the accumulator's read, held, control and sum branches lie within 0.08 ns of each other at the tree, and within 0.2 ns at global route. The pre-release build's 0.34 ns between the worst path's launch and capture registers was an offset between leaves inside those branches, which the gate balance does not reach.
+
+Trees that leave the logic in place (release 1.2, after the second pre-release build)
+-------------------------------------------------------------------------------------
+
+The second pre-release build's tree stage (2e20df4) added 6,625 tree cells (181,008 um2, 2,724 of them ``sg13g2_buf_16``), moved 3,532 cells over 20 um between ``3_place.odb`` and ``4_cts.odb``, and cost lane 0's accumulator 1.35 ns of slack. Its 3,503 leaf buffers held two or three sinks each: the builder clusters sinks only on trees of more than 200 register sinks, so under each gate its leaves were H-tree regions of up to 8 sinks spread over hundreds of microns, which the leaf step cut into groups within 50 um. At global route the worst paths were clock-gate enables (``flow/gate_enables.tcl`` on that build's ``5_1_grt.odb``; ``make stage-reports`` now writes this table as ``gate_enables_grt.rpt``). Five of its ten rows, in ns at slow; the lead is the mean clock arrival of the gate's own registers less the gate's, and levels are the buffer levels below the gate:
+
+====== ======== ===== ===== ====== =========================================== ==============================
+slack  gate clk sinks lead  levels gate                                        startpoint
+====== ======== ===== ===== ====== =========================================== ==============================
+-0.004 3.167    4.119 0.952 6      lane 0 ``u_pack.gen_entry[1].u_entry_gate`` lane 0 ``u_pack.fill[1]``
++0.011 3.170    4.116 0.945 6      lane 0 ``u_pack.gen_entry[5].u_entry_gate`` lane 0 ``u_pack.fill[1]``
++0.017 3.273    4.100 0.827 5      lane 1 ``u_ctrl.u_data_gate``               lane 1 ``u_ctrl.rows_left[0]``
++0.028 3.149    4.148 0.999 6      lane 1 ``u_pack.gen_entry[5].u_entry_gate`` lane 1 ``u_pack.count[1]``
++0.029 3.205    4.015 0.810 5      lane 0 ``u_ctrl.u_data_gate``               lane 0 ``u_ctrl.rows_left[0]``
+====== ======== ===== ===== ====== =========================================== ==============================
+
+
+Trials
+~~~~~~
+
+Each trial placed 2e20df4's netlist (with the F5 floorplan of ``floorplan.rst`` unless named) and ran ``flow/tree.tcl``, ``flow/cts.tcl`` and ``flow/grt.tcl`` at 4 threads, two or three side by side. "Moved" counts cells present at placement that moved over 20 um by ``4_cts.odb``; tree cells are the buffers and delay cells that drive clock nets (``flow/tree_cells.py``), the builder's included; slack is in ns at slow on placement estimates at the tree and on global-route parasitics after the global-route repair, hold at fast; the accumulator columns are the worst slack over each lane's ``write_data`` endpoints.
+
+======= ================================================================ =========== =============== ======= ======== ========= ============ ======= ======== ============
+trial   tree flow                                                        leaves      tree cells, um2 moved   tree WNS tree hold acc. at tree GRT WNS GRT hold acc. at GRT
+======= ================================================================ =========== =============== ======= ======== ========= ============ ======= ======== ============
+2e20df4 builder, leaves cut within 50 um (base floorplan)                3,503       6,625, 181,008  3,532   -0.455   +0.029    +1.42, +1.33 -0.004  -0.048   +0.56, +0.63
+TR1     every gate's tree rebuilt, leaves within 50 um (base floorplan)  2,676 + 641 4,948, 99,485   1,680   -0.808   +0.026    +2.37, +3.03 not run not run  not run
+TR3     builder, leaves cut within 50 um (as 2e20df4)                    3,414       6,738, 185,981  4,678   -0.328   +0.036    -0.06, -0.06 -0.062  -0.061   -0.02, -0.06
+TR4     trees of register-only gates rebuilt, leaves packed within 90 um 1,562 + 358 3,518, 81,586   1,721   +0.015   +0.035    +1.95, +2.07 -0.195  -0.165   +1.76, +1.96
+TR6     TR4, builder limited to the other trees (``-clk_nets``)          1,559 + 358 not counted     not run -5.509   -0.237    not run      not run not run  not run
+TR8     TR4, builder not legalized, SRAM-side splits, feed crossings     1,553 + 353 3,445, 80,115   766     -0.621   +0.037    +2.67, +2.68 +0.000  -0.053   +2.46, +2.41
+TR9     TR8 with leaves packed within 60 um                              2,187 + 547 4,397, 95,305   1,097   -0.500   +0.031    +1.93, +2.50 +0.006  -0.102   +1.74, +2.29
+TR10    TR8, each register-only gate left where placement put it         1,553 + 353 not counted     664     +0.021   +0.030    +2.63, +2.48 -0.041  -0.065   +2.28, +2.20
+======= ================================================================ =========== =============== ======= ======== ========= ============ ======= ======== ============
+
+Leaves are the rebuilt gated branches' plus the builder's other leaves. Hold cells at the tree: 1,094 in 2e20df4, 1,841 in TR1, 894 in TR3, 891 in TR4, 959 in TR8 and 984 in TR9. No trial overflowed at global route.
+
+What the trials showed:
+
+- The new floorplan alone (TR3) made the old tree worse: the slice rows that now hold the accumulator's arriving and held sums are full, and 4,678 cells moved over 20 um.
+- Rebuilding every gate's tree (TR1) left the SRAM clocks 0.18 to 0.43 ns late: the lane root gate's tree became too shallow for the SRAM gates to move up it. Only gates whose outputs reach registers only are rebuilt from TR4 on.
+- Limiting the builder to the other trees (TR6) let it balance the ports' trees against bare gate pins; the gated branches came about 0.8 ns late, and the early-leaf step added 1,149 delay cells. The builder builds every tree again from TR8 on, and ``flow/cts.tcl`` removes its buffers under the register-only gates before legalizing once: the builder's own legalization had moved 1,111 cells over 20 um in TR4.
+- Packing within 90 um against 60 um (TR8 against TR9) took 29% fewer leaves, 16% less tree area and 30% fewer moved cells, with 0.7 ns more accumulator slack in lane 0 at the tree; the worst sink slew at slow was 105.5 ps at global route in TR8 (120 ps target), with leaf nets up to 106.1 um. The specification's leaf span target is now 120 um (section Clock trees).
+- In TR4 the feed wire of a port-register leaf moved up the tree ran from south of lane 0's column-sum SRAM to north of it, 574 ps of slew at global route, and lane 0's accumulator arriving-sum branch straddled that SRAM and came 0.4 ns late there. From TR8 on, a group that would straddle an SRAM is split there first (``flow/fanout.tcl``), and feed wires across an SRAM get the crossing buffer at its end; the worst tree pin at global route was 200 ps.
+- At the tree, TR8's worst paths were lane 0's packer gate enables (-0.621 ns): the builder had moved those gates to the centre of their sinks, and the last gate of the enable logic drove 70 fF at 1.4 ns of slew. The global-route repair took them to +0.000 ns.
+- Leaving each register-only gate where placement put it, next to its enable logic (TR10), met setup at the tree (+0.021 ns) and moved fewer cells (664), but the gates then drove long wires to their sinks: 13 tree pins over 300 ps at slow at the tree, and setup -0.041 ns and hold -0.065 ns at global route against TR8's +0.000 and -0.053 ns. TR8's flow is the one taken.
+
+``check_clocks.tcl`` on TR8:
+
+======================================== ======================= =======================
+figure                                   tree                    global route
+======================================== ======================= =======================
+leaf nets over 120 um                    0 (106.1 um)            0 (106.1 um)
+sink slew, slow and fast                 99.4, 41.3 ps           105.5, 44.0 ps
+tree pin slew, slow                      267.2 ps                200.3 ps
+``clk_core`` skew, slow and fast         0.476, 0.260 ns         0.717, 0.340 ns
+``clk_fabric`` skew, slow and fast       0.685, 0.341 ns         0.732, 0.320 ns
+SRAM lead at slow                        0.754 to 0.900 ns       0.786 to 0.943 ns
+======================================== ======================= =======================
+
+Open after TR8: ``clk_core`` skew grows from 0.476 ns on placement estimates to 0.717 ns at global route (lane 0's prescaler branch, north of its column-sum SRAM, came 0.4 ns after the mean and lane 1's normalizer 0.3 ns before it); ``clk_fabric`` skew is over 0.6 ns at the tree already; one row-buffer SRAM lead is under 0.8 ns; 766 cells still move over 20 um (500 is the aim); and setup after the global-route repair is +0.000 ns, short of the +0.15 ns that a candidate needs before routing.
