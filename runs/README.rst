@@ -313,3 +313,30 @@ Each row is one run of the flow that decided something. CI (``.ci/run`` on a cle
      - 
      - 0
      - 36 violations after the pass, 24 before
+   * - floorplan trial F5 (``floorplan.rst``)
+     - 4a05a7f's floorplan, 2e20df4's netlist
+     - placed and repaired
+     - +0.331
+     - 0.000
+     - 
+     - 
+     - 
+     - 14 nets of lane logic across an SRAM (99 with 2e20df4's floorplan); accumulators +3.012 / +2.987 ns
+   * - tree trial TR8 (``clock_trees.rst``), tree
+     - 9029217's tree flow on F5
+     - tree and repair
+     - -0.621
+     - -2.309
+     - +0.037
+     - 
+     - 
+     - 3,445 tree cells, 80,115 um2; 766 cells moved over 20 um; 959 hold buffers
+   * - tree trial TR8, global route
+     - 9029217's tree flow on F5
+     - global route and repair
+     - +0.000
+     - 0.000
+     - -0.053
+     - 0
+     - 
+     - accumulators +2.459 / +2.414 ns; clk_core skew 0.717 ns at slow

@@ -4,7 +4,7 @@ Pompano-RSZ is a multi-ROI crop-and-resize engine for an industrial smart-camera
 
 ![Routed layout](doc/layout.png)
 
-**Status: not signed off.** Release 1.2 carries the register port of d1dda9e, which registers each access before it acts (interface document, section Access order). Its first pre-release build, a clean `make signoff` of d95647e (`runs/release.rst`), left two misses, which stand in `signoff/pending` with that build's views: setup 0.065 ns short at slow on lane 1's accumulator, and one register output at 301 fF against 300. The flow has changed since: synthesis maps the lane units one to an ABC run, so the accumulator's sums are no longer ripple-carry chains (design review C12; accumulator slack +2.8/+3.2 ns at placement, +1.4/+1.3 ns at the tree and +0.56/+0.63 ns at global route in the candidate 2e20df4, `runs/accumulator.rst`), and the repair passes work to margins set by the first build's gaps to sign-off (C13). The second pre-release build, a clean `make signoff` of 2e20df4, stopped in the second repair pass, where two upsized registers found no room (DPL-0036), before fill, views and sign-off; the pass's fix is in 1184a8e. Run again on that build's routed database with the fix (not a clean build), the pass legalized but did not converge (24 violations before, 36 after, setup -0.334 ns), so a clean build of the flow as it stands is expected to stop there too (`runs/release.rst`). So the figures below are still the first build's, and the committed views and pending list belong to it. Lane 0's accumulator and control partly sit above lane 0's column-sum SRAM, and their nets route round it (C14, open): after routing they gave the second build's setup misses on lane 0's BIST token timer (-0.178 ns after the first repair pass). Release 1.1 (`doc/release_notes.rst`) was SIGNOFF FAIL with a register-bus setup miss, clock slew at typical and stale views. The RTL is frozen at commit f7381d9, and every later RTL change names its reason in its commit.
+**Status: not signed off.** Release 1.2 carries the register port of d1dda9e, which registers each access before it acts (interface document, section Access order). Its first pre-release build, a clean `make signoff` of d95647e (`runs/release.rst`), left two misses, which stand in `signoff/pending` with that build's views: setup 0.065 ns short at slow on lane 1's accumulator, and one register output at 301 fF against 300. The figures below are still that build's, and the committed views and pending list belong to it. The second pre-release build, a clean `make signoff` of 2e20df4 (unit-by-unit synthesis, design review C12, and new repair margins, C13), stopped in its second repair pass before sign-off. Its records showed three causes, all before routing: lane 0's accumulator and control sat on the far side of its column-sum SRAM (C14), the tree stage added 181,008 um2 of buffers and moved 3,532 cells over 20 um (C15), and `scan_en` was buffered with `sg13g2_buf_1` cells that left scan pins over their slew limit (C16). The flow now places the accumulator's arriving and held sums in the slices and its SRAM control registers at their pins (nets of lane logic crossing an SRAM at placement: 99 before, 14 now, `runs/floorplan.rst`), rebuilds the trees under register-only clock gates (trial TR8: 80,115 um2 of tree cells, 766 cells moved over 20 um, accumulator slack +2.46/+2.41 ns at global route against +0.56/+0.63, `runs/clock_trees.rst`), and builds `scan_en` as a tree with a check at 80% of its limit (`runs/scan_enable.rst`). No build of this flow has been routed yet: in TR8, setup after the global-route repair was +0.000 ns and hold -0.053 ns, short of the +0.15 and -0.05 ns that a candidate needs before routing, `clk_core` skew grew from 0.48 ns on the tree's estimate to 0.72 ns at global route, and `clk_fabric` skew was 0.69 ns. Release 1.1 (`doc/release_notes.rst`) was SIGNOFF FAIL with a register-bus setup miss, clock slew at typical and stale views. The RTL is frozen at commit f7381d9, and every later RTL change names its reason in its commit.
 
 ## Targets and results
 
@@ -23,7 +23,7 @@ Figures are from the first release 1.2 pre-release build (d95647e) and its sign-
 | slew, capacitance, fanout | kit limits, fanout 8 | **301 fF** against 300 on `gen_lane[0].u_lane.u_vaccum.held_sum[14]_reg/Q` (open); slew and fanout met | sign-off electrical |
 | clk_fabric balance (R6) | within 0.3 ns | -0.062 ns slow, +0.009 ns fast | `check_clocks.tcl` |
 | SRAM clock lead (R5) | 0.8 to 1.1 ns at slow | 0.87 to 1.07 ns, no SRAM input hold miss | `check_clocks.tcl`, `check_sram_hold.tcl` |
-| clock tree targets | register skew 0.6 ns, leaf span 60 um, tree pins 300 ps (specification, Clock trees) | **0.707 ns** clk_core skew at slow, **4 leaves** over 60 um (worst 136.6 um), **392 ps** on one tree pin (open) | `check_clocks.tcl` |
+| clock tree targets | register skew 0.6 ns, leaf span 120 um (60 um when that build ran), tree pins 300 ps (specification, Clock trees) | **0.707 ns** clk_core skew at slow, **4 leaves** over 60 um (worst 136.6 um, over 120 um too), **392 ps** on one tree pin (open) | `check_clocks.tcl` |
 | outline | frozen 2019.90 x 1009.95 um (goal 2,039,000 to 2,041,000 um2) | 2,040,048 um2, 2:1, long edge north | sign-off goals, floorplan check |
 | placed cells | about 31,000 planned; the synthesized netlist within 93,000 | 48,130 synthesized cells (buffers and ties aside), 69,167 placed; 74% of the core | sign-off size |
 | routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | no net above Metal5, no TopMetal2 shape | sign-off routing, `check_gds_layers.py` |
