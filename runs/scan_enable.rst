@@ -11,5 +11,6 @@ Change
 Figures
 -------
 
-- Floorplan trial F5 (``floorplan.rst``), placement, with ``sg13g2_buf_4`` leaves and ``sg13g2_buf_8`` above them (the first version of the tree): 1,452 tree buffers in place of the 1,385 that placement had put on the net; on placement estimates, the worst pin of the tree read 0.757 ns at slow and 0.536 ns at fast (an upper-level buffer input), 9,486 pins, none over 80%. The committed tree, with ``sg13g2_buf_2`` leaves, has not yet been run to placement.
+- Floorplan trial F5 (``floorplan.rst``), placement, with ``sg13g2_buf_4`` leaves and ``sg13g2_buf_8`` above them (the first version of the tree): 1,452 tree buffers in place of the 1,385 that placement had put on the net; on placement estimates, the worst pin of the tree read 0.757 ns at slow and 0.536 ns at fast (an upper-level buffer input), 9,486 pins, none over 80%.
+- The committed tree (``sg13g2_buf_2`` leaves, groups packed 8 at a time and split across SRAMs), in a run of 9029217 to placement from 2e20df4's netlist: 1,258 tree buffers in place of 1,385; the worst pin read 0.767 ns at slow and 0.484 ns at fast on placement estimates (9,292 pins), and the check passed.
 - The check on a bad input: on the second pre-release build's first repair pass (``5_3_eco.odb`` with its extraction), it failed with 5 pins over 80% at slow, the worst ``gen_lane[0].u_lane.u_vaccum.read_captured_reg/SCE`` at 2.056 ns.
