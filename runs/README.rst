@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. CI (``.ci/run`` on a clean checkout, with an empty HOME) took 19 min 35 s on 088eb90 with a repair stage running beside it, and 23 min 23 s and 23 min 45 s on f95d093 and 2e20df4 beside full builds (21 min 19 s on 15d6a5c); ``make regfile-latency`` takes about 50 s of it when run alone. The commits after 088eb90 change no file that ``make test`` runs. Slack is at the slow corner (setup) and the fast corner (hold), with the flow's own parasitics up to global route and extracted ones after it. Overflow is the global route's total, DRC the detailed router's count, and area the standard-cell area with the placement utilization over the core.
+Each row is one run of the flow that decided something. CI (``.ci/run`` on a clean checkout, with an empty HOME) took 21 min 16 s on 9df5824 with a clock tree stage running beside it, 19 min 35 s on 088eb90 beside a repair stage, and 23 min 23 s and 23 min 45 s on f95d093 and 2e20df4 beside full builds; ``make regfile-latency`` takes about 50 s of it when run alone. ``make test`` runs the flow through global placement, so the floorplan changes of 4a05a7f are in it; the commits after 9df5824 change no file that it runs. Slack is at the slow corner (setup) and the fast corner (hold), with the flow's own parasitics up to global route and extracted ones after it. Overflow is the global route's total, DRC the detailed router's count, and area the standard-cell area with the placement utilization over the core.
 
 .. list-table::
    :header-rows: 1
@@ -340,3 +340,12 @@ Each row is one run of the flow that decided something. CI (``.ci/run`` on a cle
      - 0
      - 
      - accumulators +2.459 / +2.414 ns; clk_core skew 0.717 ns at slow
+   * - committed flow to global route (``clock_trees.rst``)
+     - 9029217, 2e20df4's netlist
+     - global route and repair
+     - -0.018
+     - -0.052
+     - -0.062
+     - 0
+     - 
+     - accumulators +2.081 / +2.482 ns; 3,469 tree cells, 80,552 um2; 670 cells moved over 20 um; clk_core skew 0.586 ns

@@ -319,3 +319,29 @@ SRAM lead at slow                        0.754 to 0.900 ns       0.786 to 0.943 
 ======================================== ======================= =======================
 
 Open after TR8: ``clk_core`` skew grows from 0.476 ns on placement estimates to 0.717 ns at global route (lane 0's prescaler branch, north of its column-sum SRAM, came 0.4 ns after the mean and lane 1's normalizer 0.3 ns before it); ``clk_fabric`` skew is over 0.6 ns at the tree already; one row-buffer SRAM lead is under 0.8 ns; 766 cells still move over 20 um (500 is the aim); and setup after the global-route repair is +0.000 ns, short of the +0.15 ns that a candidate needs before routing.
+
+The committed flow to global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A run of 9029217 (floorplan F5, the scan enable tree with ``sg13g2_buf_2`` leaves, TR8's tree flow) from 2e20df4's netlist through ``make build/pompano_rsz/5_1_grt.odb`` and ``make stage-reports``, at 4 threads beside CI, in 39 min:
+
+=========================================== ======================= =======================
+figure                                      tree                    global route
+=========================================== ======================= =======================
+setup WNS (slow), hold WNS (fast)           -0.443, +0.035 ns       -0.018, -0.062 ns
+accumulators, lane 0 and lane 1             (not measured)          +2.081, +2.482 ns
+tree cells (``tree_cells.rpt``)             3,469, 80,552 um2
+cells moved over 20 um from placement       670
+hold cells at the tree                      930
+leaf nets over 120 um                                               0 (109.5 um)
+sink slew, slow and fast                                            105.9, 44.0 ps
+tree pin slew, slow and fast                                        189.5, 108.2 ps
+``clk_core`` skew, slow and fast                                    0.586, 0.262 ns
+``clk_fabric`` skew, slow and fast                                  0.615, 0.261 ns
+port registers from the mean, slow                                  -0.197 to +0.249 ns
+R6 gap, slow and fast                                               -0.024, +0.010 ns
+SRAM lead at slow                                                   0.790 to 0.961 ns
+global-route overflow                                               0
+=========================================== ======================= =======================
+
+``check_clocks.tcl`` at global route failed on two of its targets, each by a small margin: ``clk_fabric`` skew (0.615 ns against 0.6) and lane 0's row-buffer SRAM lead (0.790 ns against 0.8). The ten worst setup paths at global route (``path_table_grt.rpt``, ``gate_enables_grt.rpt``) are lane 0's eight packer entry gate enables, from ``u_pack.mode[1]_reg`` through 5.5 ns of logic into gates that take their clock 0.78 to 0.84 ns ahead of their registers, four levels of buffers above them; the worst is -0.018 ns. That logic depth is the reason an RTL change to those enables would cite. Setup after the global-route repair (-0.018 ns) and hold (-0.062 ns) are short of what a candidate needs before routing (+0.15 and -0.05 ns).
