@@ -40,18 +40,8 @@ if {$extracted} {
 }
 
 set block [ord::get_db_block]
-set report [open $build/reports/check_clocks.rpt w]
-set failures 0
-
-proc note {line} {
-  puts $::report $line
-  puts $line
-}
-
-proc fail {line} {
-  note "FAIL $line"
-  incr ::failures
-}
+set check_name check_clocks
+source flow/check_report.tcl
 
 # Tree
 # Without a tree the port drives its sinks directly, far over the fanout of 8.
@@ -290,10 +280,4 @@ foreach macro [sram_macros] {
   }
 }
 
-if {$failures} {
-  note "check_clocks: $failures failures"
-  close $report
-  exit 1
-}
-note "check_clocks: pass"
-close $report
+check_end failures

@@ -13,16 +13,8 @@ read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 read_check_parasitics
 
-set report [open $build/reports/check_scan_enable.rpt w]
-set failures 0
-proc note {line} {
-  puts $::report $line
-  puts $line
-}
-proc fail {line} {
-  note "FAIL $line"
-  incr ::failures
-}
+set check_name check_scan_enable
+source flow/check_report.tcl
 
 # Liberty limit
 # Every pin of the cell libraries states the same max_transition, which is
@@ -98,10 +90,4 @@ foreach corner {slow fast} {
   }
 }
 
-if {$failures} {
-  note "check_scan_enable: $failures failures"
-  close $report
-  exit 1
-}
-note "check_scan_enable: pass"
-close $report
+check_end failures

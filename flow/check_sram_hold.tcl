@@ -8,13 +8,8 @@ read_sdc constraints/func.sdc
 read_check_parasitics
 
 set block [ord::get_db_block]
-set report [open $build/reports/check_sram_hold.rpt w]
-set failures 0
-
-proc note {line} {
-  puts $::report $line
-  puts $line
-}
+set check_name check_sram_hold
+source flow/check_report.tcl
 
 # Hold and delay cells
 # The repair names its hold buffers hold*, and the delay cells are the kit's
@@ -86,10 +81,4 @@ foreach macro [sram_macros] {
   }
 }
 
-if {$failures} {
-  note "check_sram_hold: $failures negative pin groups"
-  close $report
-  exit 1
-}
-note "check_sram_hold: pass"
-close $report
+check_end "negative pin groups"
