@@ -62,6 +62,7 @@ set leaf_span 90
 set branch_removed 0
 set branch_built 0
 set branch_leaves 0
+set rebuilt_gates [dict create]
 foreach gate [$block getInsts] {
   if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
     continue
@@ -79,6 +80,7 @@ foreach gate [$block getInsts] {
     continue
   }
   incr branch_removed [strip_tree $net]
+  dict set rebuilt_gates [$gate getName] 1
   # The legalization below finds the gate a site.
   set x 0
   set y 0
@@ -123,7 +125,12 @@ foreach clock {clk_core clk_fabric} {
 # sg13g2_slgcp_1 is a weak driver, and the builder hangs buf_16 buffers of
 # 16 fF on it, which gave 135 to 460 ps of slew at slow. A gate that drives
 # buffers gets a buf_4 beside it, and one that drives more than one buffer
-# also a buf_16 behind the buf_4.
+# also a buf_16 behind the buf_4. A gate whose tree was rebuilt above gets the
+# buf_16 beside it alone, since each level below a gate takes time from its
+# enable: in a trial that left out the buf_4 there, the gates' clock lead fell
+# from about 0.8 to 0.75 ns, setup at global route went from -0.018 to -0.007
+# ns, hold from -0.062 to -0.015 ns, and 491 cells moved over 20 um against
+# 670.
 set gate_buffers 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
@@ -141,6 +148,9 @@ foreach inst [$block getInsts] {
       -location $location -buffer_name clock_gate_drive -net_name clock_gate_drive_net
     set loads [clock_loads [[$inst findITerm GCLK] getNet]]
     incr gate_buffers
+    if {[dict exists $rebuilt_gates [$inst getName]]} {
+      continue
+    }
   }
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap load $loads {lindex $load 2}] \
     -location $location -buffer_name clock_gate_drive -net_name clock_gate_drive_net
