@@ -50,7 +50,7 @@ Changes after the second pre-release build
 None of these has been built to sign-off yet; their figures come from trials up to global route (``runs/floorplan.rst``, ``runs/clock_trees.rst``, ``runs/scan_enable.rst``).
 
 - Floorplan: the accumulator's arriving and held sums take rows in the slices, the SRAM address and enable registers are held at their pins, and lane control counts with the middle band. Nets of lane logic that cross an SRAM at placement fell from 99 to 14 (design review C14).
-- Clock trees: the builder's buffers are legalized once, after the rework; every gate that reaches registers only gets its tree built again from its sinks, packed 8 to a leaf within 90 um, with the gate at their centre; groups are split across SRAMs, and feed wires across an SRAM get a buffer at its end. The leaf span target is 120 um. In trial TR8 the tree took 3,445 cells (80,115 um2) against 6,625 (181,008 um2), and moved 766 cells over 20 um against 3,532 (C15, partly closed).
+- Clock trees: the builder's buffers are legalized once, after the rework; every gate that reaches registers only gets its tree built again from its sinks, packed 8 to a leaf within 90 um, with the gate at their centre and one ``sg13g2_buf_16`` beside it; groups are split across SRAMs, and feed wires across an SRAM get a buffer at its end. The leaf span target is 120 um. In a run to global route the tree took 3,364 cells (79,128 um2) against 6,625 (181,008 um2), and moved 491 cells over 20 um against 3,532 (C15, partly closed).
 - Scan enable: a buffer tree by position, and ``check_scan_enable.tcl`` in the final checks (C16).
 - Repair passes: each summary gives the pass's own worst slack beside the extraction after it, and a legalization that needs more than 300 cells freed stops the stage.
 - ``make stage-reports`` adds the SRAM-crossing nets by unit, a placement picture by unit, the trees' cells and the worst clock-gate enable paths.

@@ -180,7 +180,7 @@ The builder (``clock_tree_synthesis``) buffers the trunk every 100 um with ``sg1
 - the builder's dummy loads are removed, since the balance below replaces them;
 - every clock gate whose output reaches registers only gets its tree built again: the builder's buffers below it are removed, the gate goes to the centre of its sinks, as the builder places it, the sinks are packed by position into groups of at most 8 within 90 um, each behind a ``sg13g2_buf_4`` at its centre, and those leaves go in groups of 8 behind ``sg13g2_buf_8`` cells up to the gate. A group that would straddle an SRAM is split there first. The trees that reach other gates or SRAMs stay as the builder made them, since the SRAM clocks take their lead by moving up them, and the builder's buffers are not legalized before this rework;
 - each clock port drives a wire to a root buffer near the die centre, so a ``sg13g2_buf_16`` is placed beside the port, with repeaters every 300 um at most on its wire to the root;
-- a clock gate (``sg13g2_slgcp_1``) is a weak driver and the builder hangs ``sg13g2_buf_16`` inputs on it, so every gate that drives buffers gets a ``sg13g2_buf_4`` beside it, and a ``sg13g2_buf_16`` behind that where it drove more than one buffer;
+- a clock gate (``sg13g2_slgcp_1``) is a weak driver and the builder hangs ``sg13g2_buf_16`` inputs on it, so every gate that drives buffers gets a ``sg13g2_buf_4`` beside it, and a ``sg13g2_buf_16`` behind that where it drove more than one buffer, except that a gate whose tree was built again gets the ``sg13g2_buf_16`` beside it alone, one level fewer before its registers;
 - a net over a fanout of 8 is split by position in both axes;
 - a net whose loads lie over 300 um from its driver keeps the group nearest the driver, and each other group within 100 um gets a ``sg13g2_buf_8`` at its centre. A net that is one far group gets repeaters every 300 um at most;
 - the leaves of the builder's other trees are packed the same way, at most 8 sinks within 90 um behind a ``sg13g2_buf_4``;

@@ -349,3 +349,12 @@ Each row is one run of the flow that decided something. CI (``.ci/run`` on a cle
      - 0
      - 
      - accumulators +2.081 / +2.482 ns; 3,469 tree cells, 80,552 um2; 670 cells moved over 20 um; clk_core skew 0.586 ns
+   * - tree trial TR11, one drive buffer under rebuilt gates (``clock_trees.rst``)
+     - 2610812, from the tree database of the run of 9029217
+     - global route and repair
+     - -0.007
+     - -0.007
+     - -0.015
+     - 0
+     - 
+     - accumulators +2.339 / +2.531 ns; 3,364 tree cells, 79,128 um2; 491 cells moved over 20 um; clk_core skew 0.536 ns

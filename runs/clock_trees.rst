@@ -345,3 +345,28 @@ global-route overflow                                               0
 =========================================== ======================= =======================
 
 ``check_clocks.tcl`` at global route failed on two of its targets, each by a small margin: ``clk_fabric`` skew (0.615 ns against 0.6) and lane 0's row-buffer SRAM lead (0.790 ns against 0.8). The ten worst setup paths at global route (``path_table_grt.rpt``, ``gate_enables_grt.rpt``) are lane 0's eight packer entry gate enables, from ``u_pack.mode[1]_reg`` through 5.5 ns of logic into gates that take their clock 0.78 to 0.84 ns ahead of their registers, four levels of buffers above them; the worst is -0.018 ns. That logic depth is the reason an RTL change to those enables would cite. Setup after the global-route repair (-0.018 ns) and hold (-0.062 ns) are short of what a candidate needs before routing (+0.15 and -0.05 ns).
+
+One drive buffer under a rebuilt gate (TR11)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the run above the rebuilt gates drove their trees through a ``sg13g2_buf_4`` and a ``sg13g2_buf_16`` beside them, four levels in all. Trial TR11 gave a rebuilt gate the ``sg13g2_buf_16`` alone, from the same ``4_1_tree.odb`` (``flow/tree.tcl`` is unchanged), at 4 threads; this is the flow of 2610812:
+
+=========================================== ======================= =======================
+figure                                      tree                    global route
+=========================================== ======================= =======================
+setup WNS (slow), hold WNS (fast)           -0.333, +0.031 ns       -0.007, -0.015 ns
+accumulators, lane 0 and lane 1                                     +2.339, +2.531 ns
+tree cells (``flow/tree_cells.py``)         3,364, 79,128 um2
+cells moved over 20 um from placement       491
+hold cells at the tree                      915
+leaf nets over 120 um                                               0 (102.0 um)
+sink slew, slow and fast                                            106.0, 44.1 ps
+tree pin slew, slow and fast                                        305.6, 134.6 ps (4 pins over 300 at slow)
+``clk_core`` skew, slow and fast                                    0.536, 0.294 ns
+``clk_fabric`` skew, slow and fast                                  0.645, 0.279 ns
+R6 gap, slow and fast                                               -0.007, +0.017 ns
+SRAM lead at slow                                                   0.998 to 1.098 ns
+global-route overflow                                               0
+=========================================== ======================= =======================
+
+The gates' clock lead fell to about 0.75 ns with three levels below them, and the worst gate-enable path at global route is lane 1's packer entry gate 7 at -0.007 ns. ``check_clocks.tcl`` at global route failed on ``clk_fabric`` skew (0.645 ns against 0.6) and on four tree pins, the worst ``clock_feed27066/A`` at 305.6 ps, the input of a feed buffer that the branch balance added. Setup after the global-route repair is still short of the +0.15 ns that a candidate needs; hold (-0.015 ns) and the cells moved (491) now meet the candidate's figures.
