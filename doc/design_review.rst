@@ -147,7 +147,7 @@ The cases C6 to C8 concern the BIST token of the RTL's lane control and were fou
    * - C15
      - The tree stage cost the placement it started from. The builder clusters sinks only on trees of more than 200 register sinks, so under every clock gate its leaves spread over hundreds of microns, and the leaf step cut them into 3,503 buffers of two or three sinks; with the builder's own buffers the trees took 6,625 cells and 181,008 um2, five or six levels below each gate, and their legalization moved 3,532 cells over 20 um (second pre-release build, 2e20df4). The gates took their clocks 0.8 to 1.0 ns ahead of their registers, and their enables were the worst paths at global route.
      - medium
-     - The builder's buffers are not legalized in its own stage. Under each gate that reaches registers only they are removed and the tree is built again with the gate where placement put it: sinks packed into groups of 8 within 90 um, levels of 8 above, groups split first across SRAMs, and crossing buffers on the feed wires of moved gates (``flow/tree.tcl``, ``flow/cts.tcl``, ``flow/fanout.tcl``). The leaf span target is 120 um (specification, Clock trees). A rebuilt gate drives its tree through one ``sg13g2_buf_16``. In a run of the flow to global route (9029217, with 2610812's tree stage): 3,364 tree cells, 79,128 um2, three levels below a gate, 491 cells moved over 20 um, ``clk_core`` skew 0.536 ns and hold -0.015 ns at global route. Open: ``clk_fabric`` skew is 0.645 ns and four tree pins read up to 305.6 ps at global route, and setup after the global-route repair is -0.007 ns (the packers' gate enables) against the +0.15 ns a candidate needs.
+     - The builder's buffers are not legalized in its own stage. Under each gate that reaches registers only they are removed and the tree is built again with the gate where placement put it: sinks packed into groups of 8 within 90 um, levels of 8 above, groups split first across SRAMs, and crossing buffers on the feed wires of moved gates (``flow/tree.tcl``, ``flow/cts.tcl``, ``flow/fanout.tcl``). The leaf span target is 120 um (specification, Clock trees). A rebuilt gate drives its tree through one ``sg13g2_buf_16``. In a run of the flow to global route (9029217, with 2610812's tree stage): 3,364 tree cells, 79,128 um2, three levels below a gate, 491 cells moved over 20 um, ``clk_core`` skew 0.536 ns and hold -0.015 ns at global route. Open: ``clk_fabric`` skew is 0.645 ns and four tree pins read up to 305.6 ps at global route, and setup after the global-route repair is -0.007 ns (the packers' gate enables, 5.3 to 5.6 ns of logic) against the +0.15 ns a candidate needs.
      - the trials of the Clock trees run record (section Trees that leave the logic in place), ``check_clocks.tcl``, ``flow/tree_cells.py`` and ``flow/gate_enables.tcl`` in ``make stage-reports``
    * - C16
      - ``scan_en`` is held constant in both modes, so no timing path constrains it, and the placement repair buffered its 8,032 pins with ``sg13g2_buf_1`` cells. One drove 0.430 pF, and a register's scan enable read 2.81 ns at slow against its 2.51 ns limit, so every register that a repair pass upsized pushed a scan pin further over.

@@ -369,4 +369,4 @@ SRAM lead at slow                                                   0.998 to 1.0
 global-route overflow                                               0
 =========================================== ======================= =======================
 
-The gates' clock lead fell to about 0.75 ns with three levels below them, and the worst gate-enable path at global route is lane 1's packer entry gate 7 at -0.007 ns. ``check_clocks.tcl`` at global route failed on ``clk_fabric`` skew (0.645 ns against 0.6) and on four tree pins, the worst ``clock_feed27066/A`` at 305.6 ps, the input of a feed buffer that the branch balance added. Setup after the global-route repair is still short of the +0.15 ns that a candidate needs; hold (-0.015 ns) and the cells moved (491) now meet the candidate's figures.
+The gates' clock lead fell to about 0.75 ns with three levels below them, and the worst gate-enable path at global route is lane 1's packer entry gate 7 at -0.007 ns, from ``u_pack.remaining[15]_reg`` through 5.32 ns of logic; the packers' other entry gates follow with 5.3 to 5.6 ns (``flow/path_table.tcl`` on the trial's ``5_1_grt.odb``). ``check_clocks.tcl`` at global route failed on ``clk_fabric`` skew (0.645 ns against 0.6) and on four tree pins, the worst ``clock_feed27066/A`` at 305.6 ps, the input of a feed buffer that the branch balance added. Setup after the global-route repair is still short of the +0.15 ns that a candidate needs; hold (-0.015 ns) and the cells moved (491) now meet the candidate's figures.
