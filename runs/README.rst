@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. CI (``.ci/run`` on a clean checkout, with an empty HOME) took 21 min 16 s on 9df5824 with a clock tree stage running beside it, 19 min 35 s on 088eb90 beside a repair stage, and 23 min 23 s and 23 min 45 s on f95d093 and 2e20df4 beside full builds; ``make regfile-latency`` takes about 50 s of it when run alone. ``make test`` runs the flow through global placement, so the floorplan changes of 4a05a7f are in it; the commits after 9df5824 change no file that it runs. Slack is at the slow corner (setup) and the fast corner (hold), with the flow's own parasitics up to global route and extracted ones after it. Overflow is the global route's total, DRC the detailed router's count, and area the standard-cell area with the placement utilization over the core.
+Each row is one run of the flow that decided something. CI (``.ci/run`` on a clean checkout, with an empty HOME) took 19 min 56 s on 3bae2b5 when run alone, 21 min 16 s on 9df5824 with a clock tree stage running beside it, 19 min 35 s on 088eb90 beside a repair stage, and 23 min 23 s and 23 min 45 s on f95d093 and 2e20df4 beside full builds; ``make regfile-latency`` takes about 50 s of it when run alone. ``make test`` runs the flow through global placement, so the floorplan changes of 4a05a7f are in it; the commits after 3bae2b5 change no file that it runs. Slack is at the slow corner (setup) and the fast corner (hold), with the flow's own parasitics up to global route and extracted ones after it. Overflow is the global route's total, DRC the detailed router's count, and area the standard-cell area with the placement utilization over the core.
 
 .. list-table::
    :header-rows: 1
