@@ -8,7 +8,7 @@ Causes
 
 The tree builder's H-tree stops splitting once a region holds 8 sinks, and it buffers only every 200 um. Over the small region of ``front_clk`` none of its five branch levels got a buffer, so the root drove all 32 leaf buffers. Where registers are sparse, as for the free-running output, lane-control and BIST registers, a leaf buffer drives a few flops several hundred microns apart, sometimes on both sides of a macro. Global route takes those wires round the macro. On the first pass 21 clock pins were over 150 ps at slow with global-route parasitics, the worst at 593 ps.
 
-The port-skew miss comes from the chain ends. Arrivals grouped by clock gate showed the lanes' root-gated branches about 0.6 ns early in lane 0 (2.6 to 2.9 ns at slow) and about 0.6 ns late in lane 1 (3.7 to 4.5 ns), against a mean of 3.37 ns. Registers behind at most one clock gate sat between 3.1 and 3.7 ns. The serpentine stitch ends every chain at the west edge, which is lane 0's gated datapath, so the scan_in and scan_out registers were all 0.56 to 0.68 ns early. We fixed it in the chain order, not the tree. Balancing the root gates with buffers had moved the chain ends to within 0.27 ns in an earlier trial, but it cost setup at the routed stage, and it cannot make lane 1 earlier.
+The port-skew miss comes from the chain ends. Arrivals grouped by clock gate showed the lanes' root-gated branches about 0.6 ns early in lane 0 (2.6 to 2.9 ns at slow) and about 0.6 ns late in lane 1 (3.7 to 4.5 ns), against a mean of 3.37 ns. Registers behind at most one clock gate sat between 3.1 and 3.7 ns. The serpentine stitch ends every chain at the west edge, which is lane 0's gated datapath, so the scan_in and scan_out registers were all 0.56 to 0.68 ns early. It was fixed in the chain order, not the tree. Balancing the root gates with buffers had moved the chain ends to within 0.27 ns in an earlier trial, but it cost setup at the routed stage, and it cannot make lane 1 earlier.
 
 Changes
 -------
@@ -69,7 +69,7 @@ Release 1.0 missed three clock items at sign-off, and all three came from the tr
    free-running (clk_core port)       693         -        3.29   3.47   3.59
    lane control and settings gates   1562     2.6-3.1      3.53   3.59   3.66
 
-The builder had hung lane 0's root gate high in the tree and lane 1's lower, and balanced neither to the rest. We set targets for the tree in the specification (Clocks, resets and modes) and judged each trial at the tree stage with ``flow/check_clocks.tcl`` on placement estimates. Each trial ran ``flow/tree.tcl`` and ``flow/cts.tcl`` at 4 threads from a placed database, side by side, in about 14 minutes.
+The builder had hung lane 0's root gate high in the tree and lane 1's lower, and balanced neither to the rest. Targets for the tree were set in the specification (Clocks, resets and modes), and each trial was judged at the tree stage with ``flow/check_clocks.tcl`` on placement estimates. Each trial ran ``flow/tree.tcl`` and ``flow/cts.tcl`` at 4 threads from a placed database, side by side, in about 14 minutes.
 
 ============================================ ======================================================================
 trial                                        outcome

@@ -71,4 +71,4 @@ Sign-off still reports ``slack`` and ``electrical`` as failed, only because the 
 A wiring fault found by sign-off
 --------------------------------
 
-Both runs above had the slow-net buffer wired wrongly. ``insert_cell`` moves the pins that it is given onto the new net, and it was given the driver ``_59981_/Y`` instead of the far loads. The o21ai_1 output and the buffer output then shared the new net, and ``_59982_/B1`` with its antenna diode was left undriven. Slack, electrical and LVS checks cannot see that. On the release build of 43d1fd5, sign-off's gate-level simulation failed in every run (lane 0's first words wrong) and its RTL comparison found ``pending_bank[126]`` and ``output_word[3]`` different. Commit 311769e gives the far loads instead. On a build of that commit, sign-off's rtl, slack and electrical checks passed (setup +0.133 ns, hold +0.018 ns, no slew, capacitance or fanout pin over), and the release build's own stage report gives +0.132 ns. The whole sign-off run on it is in ``release.rst``. We should have run the RTL comparison on the stage's output before anything else, and an edit made with odb calls should be checked by a netlist comparison in the stage itself.
+Both runs above had the slow-net buffer wired wrongly. ``insert_cell`` moves the pins that it is given onto the new net, and it was given the driver ``_59981_/Y`` instead of the far loads. The o21ai_1 output and the buffer output then shared the new net, and ``_59982_/B1`` with its antenna diode was left undriven. Slack, electrical and LVS checks cannot see that. On the release build of 43d1fd5, sign-off's gate-level simulation failed in every run (lane 0's first words wrong) and its RTL comparison found ``pending_bank[126]`` and ``output_word[3]`` different. Commit 311769e gives the far loads instead. On a build of that commit, sign-off's rtl, slack and electrical checks passed (setup +0.133 ns, hold +0.018 ns, no slew, capacitance or fanout pin over), and the release build's own stage report gives +0.132 ns. The whole sign-off run on it is in ``release.rst``. The RTL comparison should have been run on the stage's output before anything else, and an edit made with odb calls should be checked by a netlist comparison in the stage itself.

@@ -85,7 +85,7 @@ nets rerouted                          676                   676
 Failure path
 ------------
 
-To see the failure on a known input, we ran pass two with ``ECO_PASS_LIMIT=0`` on the new ``5_3_eco.odb``. It exited with code 1 after the extraction and wrote no ``5_4_eco.odb`` (``logs/5_4_eco_limit0.log``, reports in ``reports/eco2_limit0``):
+To see the failure on a known input, pass two was run with ``ECO_PASS_LIMIT=0`` on the new ``5_3_eco.odb``. It exited with code 1 after the extraction and wrote no ``5_4_eco.odb`` (``logs/5_4_eco_limit0.log``, reports in ``reports/eco2_limit0``):
 
 .. code-block:: text
 
@@ -99,7 +99,7 @@ The first run of pass two, described above, is the convergence failure on real d
 What failed or was not run
 --------------------------
 
-* Pass two does not converge on the release layout, because of the diode fanout above. We tried a first antenna round with ``-jumper_only``, and it fixed none of the 6 nets. That run was stopped in its second antenna round (``logs/5_4_eco_run2_jumpers_killed.log``), and the option was taken out again. We have not yet tried a lower ``-ratio_margin`` or a fanout repair after the antenna round followed by one more detailed route.
+* Pass two does not converge on the release layout, because of the diode fanout above. A first antenna round with ``-jumper_only`` fixed none of the 6 nets. That run was stopped in its second antenna round (``logs/5_4_eco_run2_jumpers_killed.log``), and the option was taken out again. Neither a lower ``-ratio_margin`` nor a fanout repair after the antenna round followed by one more detailed route has been tried yet.
 * At 90% the register rule upsized 28 registers, where the hand pass upsized 14. Legalization moved one changed cell by 200.2 um, the same figure that the hand pass logged.
 * ``rsz::repair_net_cmd`` is marked in the resizer's source as a debugging entry. It is not documented and may change with the tool.
 * Sign-off, ``final.tcl`` (its input is fixed to ``5_4_eco.odb``), a netlist comparison of the edited database and the typical corner were not run.

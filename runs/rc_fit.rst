@@ -6,7 +6,7 @@ On the routed first-pass build, global route predicted -0.391 ns of setup slack 
 Cause
 -----
 
-We compared the platform's values with a fit to our own extraction (below). Three things were off. Metal5 capacitance was 0.086 fF/um against 0.203 fF/um extracted, and Metal5 carries much of the long horizontal wiring round the macros. The estimates used one set of values at both corners, while the slow extraction is the nominal one with capacitance scaled by 1.12 and the fast one by 0.88 (the two SPEF files differ only in ``*C_UNIT``). Resistance was the other way round. Metal2 and Metal3 were set at 2.5 and 1.5 ohm/um against 0.44 extracted, and the vias at 2 ohm against the 20 ohm per cut that the extraction takes from the technology LEF.
+The platform's values were compared with a fit to the flow's own extraction (below). Three things were off. Metal5 capacitance was 0.086 fF/um against 0.203 fF/um extracted, and Metal5 carries much of the long horizontal wiring round the macros. The estimates used one set of values at both corners, while the slow extraction is the nominal one with capacitance scaled by 1.12 and the fast one by 0.88 (the two SPEF files differ only in ``*C_UNIT``). Resistance was the other way round. Metal2 and Metal3 were set at 2.5 and 1.5 ohm/um against 0.44 extracted, and the vias at 2 ohm against the 20 ohm per cut that the extraction takes from the technology LEF.
 
 Fit
 ---

@@ -1,7 +1,7 @@
 Sizing: lane count from the first synthesis
 ===========================================
 
-The plan put about 31,000 placed cells on three lanes and let the first synthesis choose ``LANES`` between 2 and 4, whichever comes nearest. We synthesized the full RTL with ``make synth`` at each lane count (flat, slow corner, ABC's buffers removed, which is how the synthesized netlist is counted).
+The plan put about 31,000 placed cells on three lanes and let the first synthesis choose ``LANES`` between 2 and 4, whichever comes nearest. The full RTL was synthesized with ``make synth`` at each lane count (flat, slow corner, ABC's buffers removed, which is how the synthesized netlist is counted).
 
 ======== ================ ============== ======== ============ ============================== ============
 lanes    standard cells   cell area um2  flops    clock gates  core at 53% (um)               arrangement

@@ -46,7 +46,7 @@ Against what a chip team needs, ``doc/integration.rst`` still lacks the pin orde
 Derates in the models
 ---------------------
 
-The models of the first full pass left the SDC's 5% derates out, because ``write_timing_model`` sets an SDC's derates aside while it writes. We kept the writer and changed what the hand-off carries. ``flow/views.tcl`` now also times every input port of the block at its corner, once with the derates and once without, by data edge and check. ``flow/views_derate.py`` then shifts each setup and hold arc of the written model by the difference in slack. The clock-to-output and clock tree arcs stay nominal, and the chip derates them with the commands in ``constraints/model_derate.sdc``, which ``make views`` delivers as ``pompano_rsz_derate.sdc``. In ``make views-check`` the block is now timed with its derates, and the model with the SDC's own derates cleared and those commands read.
+The models of the first full pass left the SDC's 5% derates out, because ``write_timing_model`` sets an SDC's derates aside while it writes. The writer was kept and what the hand-off carries was changed. ``flow/views.tcl`` now also times every input port of the block at its corner, once with the derates and once without, by data edge and check. ``flow/views_derate.py`` then shifts each setup and hold arc of the written model by the difference in slack. The clock-to-output and clock tree arcs stay nominal, and the chip derates them with the commands in ``constraints/model_derate.sdc``, which ``make views`` delivers as ``pompano_rsz_derate.sdc``. In ``make views-check`` the block is now timed with its derates, and the model with the SDC's own derates cleared and those commands read.
 
 Both targets were run on the release layout (the routed build of b8c0301, with the scripts of this change), at 4 threads. ``make views`` took 3 min 17 s and ``make views-check`` 1 min 52 s. The models as the writer left them were byte-identical to the committed ones apart from the header line. The shift moved 470 setup and 466 hold arcs at each corner::
 
