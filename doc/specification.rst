@@ -30,7 +30,7 @@ The lanes share ``rsz_axis_in``, ``rsz_axis_out`` (round-robin arbiter and outpu
 Arithmetic
 ----------
 
-Every step is integer and the reference model (``model/``) computes the same values bit for bit. We use these symbols for one lane and one tensor: ``h`` = hratio (4 to 16), ``v`` = vratio (1 to 16), ``C`` = source columns (1 to 256), ``R`` = source rows (1 to 2048), ``W`` = out_w (1 to 256), ``H`` = out_h (1 to 2048).
+Every step is integer and the reference model (``model/``) computes the same values bit for bit. These symbols are used for one lane and one tensor: ``h`` = hratio (4 to 16), ``v`` = vratio (1 to 16), ``C`` = source columns (1 to 256), ``R`` = source rows (1 to 2048), ``W`` = out_w (1 to 256), ``H`` = out_h (1 to 2048).
 
 The window covers the pixels ``crop_x`` to ``crop_x + C*h - 1`` of the lines ``crop_y`` to ``crop_y + R*v - 1``. Prescaled column ``c`` of prescaled row ``r`` is the sum, per channel, of the ``h*v`` pixels in columns ``crop_x + c*h`` to ``crop_x + c*h + h - 1`` and lines ``crop_y + r*v`` to ``crop_y + r*v + v - 1``. Box sums are not divided. The largest sum is 16 * 16 * 255 = 65,280, which fits 16 bits. A column sum of one line (``h`` pixels) fits 12 bits (4,080).
 
@@ -110,6 +110,10 @@ Shortfalls that lane control detects (short frame, short line, beyond rows) trav
 The BIST token takes a shorter path, because pixels whose SRAM access BIST blocked would otherwise reach the packer ahead of it with stale read data. It is loaded on the first edge at which BIST blocks an SRAM access and leaves 10 cycles later, which is the path from a row-buffer read to the packer. It therefore reaches the packer in the same cycle as the pixel of the first blocked read, and the packer applies a token ahead of a pixel of the same cycle. A read slot reaches the packer through 11 register stages (3 in the row buffer up to ``row_valid``, 2 in each interpolator and 4 in the normalizer), and the token's load edge counts as the first. The delay is derived from these counts in ``rsz_pkg``, and each unit asserts its own count in simulation, so a stage added or removed without a new count stops the bench. Lane control raises this token when BIST reaches the lane while a tensor is in it, and when a tensor starts during BIST. A tensor is in the lane while its front end is active, while a token is pending, or while any unit holds part of it (prescaler, accumulator, row buffer, either interpolator, normalizer, packer or lane FIFO). A BIST token takes the place of a pending token that would leave later, and a pending token that leaves sooner is kept, so a second BIST start cannot hold back the first one's token. ``bist_overlap`` is set in every cycle of BIST in which a tensor is in the lane.
 
 The lane's root clock gate is open while the lane holds any part of a tensor (the front end active, a valid stage, a partial word, a non-empty FIFO, owed padding), while an update is pending and during BIST. Its enable is a register on the free-running clock, because an enable launched under the gate would miss setup against the early clock at the gate. The register is set a cycle ahead by the events that can raise the condition on the next edge, which are a tensor start, a fabric reset and ``bist_en`` at the pins. An update request on an idle lane opens the gate one edge after lane control sees it, which no lane register needs. Frame detection, the settings copy, status and the busy logic stay on the ungated clock, because the root gate must reopen at a frame start.
+
+Each of the packer's eight FIFO entries has a gate of its own. The entry at the write pointer lies outside the queue whenever the FIFO has room, so its gate opens on room while a tensor is in the packer or a pixel arrives, and the entry takes the assembled word on each such edge. Only a write moves the write pointer and the count, and the head is read only while the FIFO is not empty, so an entry taken without a write is overwritten before it joins the queue. The gate enable therefore leaves out the word-due logic, which took 5.3 to 5.6 ns at slow into gates whose clock came about 0.8 ns ahead of their registers (the gate-enable table of release 1.2's trial TR11, Clock trees run record). The RTL asserts in simulation that every write finds its entry's gate open.
+
+Lane control's data register takes the beat's data with every beat, not only with beats inside the window. The scaler reads it only in a cycle with ``row_active``, which is the window flag of the beat that loaded it, so a beat outside the window leaves nothing that is read. Its gate enable leaves out the window logic, which took about 5.8 ns at slow from the row counters into a gate whose clock came about 0.6 ns ahead of its registers (release 1.2's trial N2, Clock trees run record). The cost is the 48 data flops of each lane clocked on beats outside its window.
 
 Memories
 --------

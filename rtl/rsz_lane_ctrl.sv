@@ -304,9 +304,13 @@ module rsz_lane_ctrl (
     end
   end
 
+  // The beat's data is taken with every beat. The scaler reads it only in a cycle with row_active,
+  // which is row_active_next of the beat that loaded it, so a beat outside the window leaves
+  // nothing that is read. The window logic, about 5.8 ns at slow from the row counters, is then off
+  // the gate enable, whose clock comes about 0.6 ns ahead of its registers.
   rsz_clock_gate u_data_gate (
     .clk     (clk),
-    .enable  (row_active_next),
+    .enable  (beat_valid),
     .scan_en (scan_en),
     .gclk    (data_clk)
   );

@@ -291,8 +291,20 @@ module rsz_pack (
   end
 
   // FIFO entries, each on its own gate
+  // The entry at the write pointer is outside the queue whenever the FIFO has room. Its gate opens
+  // on room while a tensor is in the packer or a pixel arrives, and the entry takes the assembled
+  // word on each such edge; only a real write moves the pointer and the count. The head is read only while
+  // the FIFO is not empty, and an entry written this way is overwritten before it joins the queue.
+  // This keeps the word-due logic, about 5.5 ns at slow, off the gate enables, whose clock comes
+  // about 0.8 ns ahead of their registers.
   word_t word;
   word_t entry [8];
+  logic  entry_open;
+
+  assign entry_open = room & ((mode != IDLE) | norm_valid);
+
+  // A write finds its entry's gate open
+  assert property (@(posedge clk) disable iff (!rst_n) !write || entry_open);
 
   assign word.last = word_last;
   assign word.size = word_last ? 3'(remaining_now - COUNT_BITS'(1)) : 3'd7;
@@ -304,7 +316,7 @@ module rsz_pack (
 
     rsz_clock_gate u_entry_gate (
       .clk     (clk),
-      .enable  (write && write_pointer == 3'(k)),
+      .enable  (entry_open && write_pointer == 3'(k)),
       .scan_en (scan_en),
       .gclk    (entry_clk)
     );
