@@ -51,6 +51,96 @@ if {[llength $port_loads] == 1 && [[lindex $port_loads 0] isInputSignal] &&
 set scan_removed [strip_tree $scan_enable]
 set scan_buffers [llength [fanout_tree $scan_enable sg13g2_buf_2 100 scan_en_leaf sg13g2_buf_4 scan_en_tree]]
 utl::info FLW 840 "The scan enable tree took $scan_buffers buffers, in place of $scan_removed from placement."
+
+# High-fanout nets
+# Timing-driven global placement buffers a high-fanout net as chains of
+# sg13g2_buf_1 cells. On 2e20df4's placement, lane 1's read pointer bit 0
+# reached 341 pins through 56 buffers 11 deep, 4.1 ns of the 7.5 ns cycle on
+# its path to the output register, and a net of 436 pins was 14 deep. A net
+# that reaches more than 24 pins through more than 6 levels of buffers
+# therefore gets a tree by position as the scan enable does: pins in groups of
+# at most 8 within 200 um, each behind a sg13g2_buf_4, and sg13g2_buf_8 cells
+# above. On that placement 10 nets qualified, and setup slack after this
+# stage's repair stayed at +0.33 ns. Rebuilding all 233 nets of more than 24
+# pins instead took it to +0.02 ns, because the chains serve their critical
+# pins first and a tree does not. Clock pins are left to the tree stage, and a
+# net whose buffers drive a port keeps its buffers.
+
+# Levels of buffers below a net
+proc buffer_depth {net} {
+  set depth 0
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach node $nets {
+      foreach term [$node getITerms] {
+        set inst [$term getInst]
+        if {![$term isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          set output [[$inst findITerm X] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        }
+      }
+    }
+    if {[llength $next]} {
+      incr depth
+    }
+    set nets $next
+  }
+  return $depth
+}
+
+proc high_fanout_nets {block limit depth skip} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getName] in $skip} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      # a buffer drives a tree of its own only behind an input port
+      set input [[$inst findITerm A] getNet]
+      if {$input eq "NULL" || ![llength [$input getBTerms]]} {
+        continue
+      }
+    }
+    lassign [tree_parts $net] buffers sinks
+    if {[llength $sinks] <= $limit || [buffer_depth $net] <= $depth} {
+      continue
+    }
+    set keep 0
+    foreach term $sinks {
+      if {[regexp {^([AB]_)?CLK$} [[$term getMTerm] getName]]} {
+        set keep 1
+      }
+    }
+    foreach buffer $buffers {
+      set output [[$buffer findITerm X] getNet]
+      if {$output ne "NULL" && [llength [$output getBTerms]]} {
+        set keep 1
+      }
+    }
+    if {!$keep} {
+      lappend found [list $net [llength $sinks] [llength $buffers]]
+    }
+  }
+  return $found
+}
+set fanout_removed 0
+set fanout_buffers 0
+set fanout_nets [high_fanout_nets $block 24 6 [list [$scan_enable getName]]]
+foreach entry $fanout_nets {
+  lassign $entry net sinks buffers
+  incr fanout_removed [strip_tree $net]
+  incr fanout_buffers [llength [fanout_tree $net sg13g2_buf_4 200 fanout_leaf sg13g2_buf_8 fanout_tree]]
+}
+utl::info FLW 910 "[llength $fanout_nets] high-fanout nets took $fanout_buffers buffers, in place of $fanout_removed\
+  from placement."
 estimate_parasitics -placement
 repair_design
 
