@@ -370,6 +370,8 @@ proc retime_gate {gate early {input CLK}} {
     set gate_arrival [clock_arrival $gate_pin slow]
     set node [[$gate findITerm $input] getNet]
     set chosen {}
+    set best {}
+    set best_predicted 0.1
     while {1} {
       set driver [$node getFirstOutput]
       if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
@@ -382,6 +384,19 @@ proc retime_gate {gate early {input CLK}} {
         set chosen $node
         break
       }
+      if {[llength [$node getITerms]] <= 8 && $predicted > $best_predicted} {
+        set best $node
+        set best_levels $levels
+        set best_predicted $predicted
+      }
+    }
+    # Where no node is early enough, the earliest node with a free load is
+    # taken. On trial N2's tree, lane 0's SRAM clocks started 0.26 and 0.19 ns
+    # after their registers, and the whole branch up to the root gate held
+    # 1.2 ns, short of the 1.45 ns the rule asks for, so they were not moved.
+    if {$chosen eq {} && $best ne {}} {
+      set chosen $best
+      set levels $best_levels
     }
     if {$chosen eq {}} {
       set levels 0
@@ -641,6 +656,41 @@ dict for {leaf pins} $port_leaves {
   puts $branch_report [format "%-5s %-56s %6d %8.3f %8.3f %6d %6d" port $leaf [llength $pins] \
     $offset [expr {[mean_arrival $pins slow] - $clock_mean($clock)}] {*}$moved]
 }
+
+# Late leaves
+# A leaf whose registers come more than 0.3 ns after their clock's mean is
+# moved like a gate as well. The builder's trees ignore the SRAMs: in trial
+# TR11 of release 1.2 a branch of lane 0's settings banks south of lane 0's
+# column-sum SRAM hung from a clk_fabric node north of it, through the SRAM's
+# east end twice, and its registers came 0.5 ns after clk_fabric's mean at the
+# tree (0.645 ns of skew at global route).
+set late_leaves [dict create]
+foreach clock {clk_core clk_fabric} {
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set term [sta::sta_to_db_pin $pin]
+    if {[[[$term getInst] getMaster] isBlock]} {
+      continue
+    }
+    set leaf [[[$term getNet] getFirstOutput] getInst]
+    if {[string match sg13g2_buf_* [[$leaf getMaster] getName]] && ![dict exists $port_leaves [$leaf getName]]} {
+      dict lappend late_leaves [$leaf getName] $pin
+    }
+  }
+}
+set late_moves 0
+dict for {leaf pins} $late_leaves {
+  set clock [dict get $flop_clock [get_full_name [lindex $pins 0]]]
+  set offset [expr {[mean_arrival $pins slow] - $clock_mean($clock)}]
+  if {$offset <= 0.3} {
+    continue
+  }
+  set moved [retime_gate [$block findInst $leaf] [list apply {{pins mean} {
+    expr {$mean - [mean_arrival $pins slow]}
+  }} $pins $clock_mean($clock)] A]
+  incr late_moves
+  puts $branch_report [format "%-5s %-56s %6d %8.3f %8.3f %6d %6d" late $leaf [llength $pins] \
+    $offset [expr {[mean_arrival $pins slow] - $clock_mean($clock)}] {*}$moved]
+}
 close $branch_report
 write_db $build/4_2_sram_clocks.odb
 
@@ -696,7 +746,12 @@ estimate_parasitics -placement
 # Repair at both corners
 # Hold repair runs with scan_en free, so that it also covers the shift paths
 # into the scan inputs, which the functional case analysis switches off.
-repair_timing -setup
+# Setup is repaired to a margin of 0.4 ns, since setup reads worse at global
+# route. In release 1.2's trials on one placement, the global-route repair
+# ended at -0.007 ns without margins and at +0.155 ns with 0.2 ns at both
+# stages (TR11, TR12). In trial N3 the worst path at global route had +0.352
+# ns at the tree, outside that margin, and read -0.119 ns at global route.
+repair_timing -setup -setup_margin 0.4
 
 set chained [remove_rebuffer_chains]
 unset_case_analysis [get_ports scan_en]
@@ -724,6 +779,7 @@ puts $summary "clock leaf buffers $leaf_buffers"
 puts $summary "SRAM crossing buffers $crossing_buffers"
 puts $summary "early leaf delay cells $leaf_delays"
 puts $summary "port register leaves moved $port_moves"
+puts $summary "late leaves moved $late_moves"
 puts $summary "rebuffer chain cells removed $chained"
 close $summary
 report_clock_latency > $build/reports/cts_latency.rpt

@@ -26,21 +26,37 @@ write_db $build/5_1_1_route.odb
 # Repair on global-route parasitics
 # Routes that go round the macros are far longer than the placement's
 # estimate, so slew and setup are repaired again. Each repair is legalized,
-# and only the nets that moved are routed again. Hold is left to the repair
-# stage on the extracted routed layout: at global route it legalized the
-# design over 30 times in an hour on a trial, for figures that routing changes.
+# and only the nets that moved are routed again. Hold is mostly left to the
+# repair stage on the extracted routed layout: a full hold repair at global
+# route legalized the design over 30 times in an hour on a trial, for figures
+# that routing changes.
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_design.rpt
 
+# The margin of 0.2 ns covers the gap to the extraction that follows routing.
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -setup_margin 0.2
 remove_rebuffer_chains
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_timing.rpt
+
+# Hold at fast on the global route
+# The pass runs only when the worst hold slack is under -0.03 ns, and with no
+# margin, so that it stays small. In trial N2 a leaf's wire at global route
+# made one scan shift path read -0.083 ns. scan_en is freed as at the tree.
+estimate_parasitics -global_routing
+if {[sta::worst_slack_scene [sta::find_scene fast] min] < -0.03e-9} {
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 0.0
+  set_case_analysis 0 [get_ports scan_en]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_hold.rpt
+}
 write_db $build/5_1_2_repair.odb
 
 # Antennas
