@@ -23,6 +23,64 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/grt_congestion.rpt -verbose
 write_db $build/5_1_1_route.odb
 
+# Early leaves on the global route
+# The tree is balanced on placement estimates. In trial N5 clk_core's
+# registers spread over 0.756 ns at slow on the global route, and the worst
+# setup path there captured 0.36 ns before the registers' mean, 0.15 ns earlier
+# than at the tree. Each leaf whose registers come more than 0.15 ns before
+# their clock's mean on the global route gets sg13g2_buf_2 delay cells ahead
+# of it, one for each 0.1 ns beyond 0.1 and at most four, as at the tree. The
+# cells are legalized and routed before anything is measured again. Late
+# leaves are left as they are.
+source flow/clock_skew.tcl
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+estimate_parasitics -global_routing
+set leaf_pins [dict create]
+foreach clock {clk_core clk_fabric} {
+  set flops {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set term [sta::sta_to_db_pin $pin]
+    if {[[[$term getInst] getMaster] isBlock]} {
+      continue
+    }
+    lappend flops $pin
+    set leaf [[[$term getNet] getFirstOutput] getInst]
+    if {[string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+      dict lappend leaf_pins [$leaf getName] $pin
+      dict set leaf_clock [$leaf getName] $clock
+    }
+  }
+  set clock_mean($clock) [mean_arrival $flops slow]
+}
+set leaf_plan {}
+dict for {leaf pins} $leaf_pins {
+  set early [expr {$clock_mean([dict get $leaf_clock $leaf]) - [mean_arrival $pins slow]}]
+  set count [expr {min(4, int(($early - 0.1) / 0.1 + 0.5))}]
+  if {$early > 0.15 && $count >= 1} {
+    lappend leaf_plan [list $leaf $count $early]
+  }
+}
+# A buffer inserted during the incremental route is legalized at once, and
+# without a detailed placement earlier in the session that stops the tool in
+# the placer (signal 8 in dpl::Opendp::pointOffMacro, seen in trial N7).
+detailed_placement
+global_route -start_incremental
+set grt_leaf_delays 0
+foreach entry $leaf_plan {
+  lassign $entry leaf count early
+  set inst [[ord::get_db_block] findInst $leaf]
+  lassign [[$inst findITerm A] getAvgXY] found x y
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins "$leaf/A"] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_delay -net_name clock_delay_net
+    incr grt_leaf_delays
+  }
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_leaves.rpt
+utl::info FLW 911 "[llength $leaf_plan] early leaves on the global route took $grt_leaf_delays delay cells."
+
 # Repair on global-route parasitics
 # Routes that go round the macros are far longer than the placement's
 # estimate, so slew and setup are repaired again. Each repair is legalized,
@@ -71,6 +129,7 @@ set summary [open $build/reports/grt_timing.rpt w]
 puts $summary [format "setup WNS slow %.3f ns" [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]]
 puts $summary [format "setup TNS slow %.3f ns" [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene slow] max] * 1e9}]]
 puts $summary [format "hold WNS fast %.3f ns" [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]]
+puts $summary "early leaf delay cells $grt_leaf_delays"
 close $summary
 report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} > $build/reports/grt_setup.rpt
