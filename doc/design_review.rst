@@ -3,7 +3,7 @@ Pompano-RSZ design review
 
 The plan was reviewed against the statement of work before design work started, in three readings: ordinary operation, limits and mode changes, and the budgets. A second reading of the plan and the requirements found the cases C1 to C5. Each of these findings was checked against the plan and has its fix in the specification. A finding stays open until the test or run in its row exists and passes. The results of those tests and runs are in the README and in ``runs/``.
 
-The cases C6 to C8 concern the BIST token of the RTL's lane control and were found by directed runs after release 1.0. C6 and C7 are closed by the check and the run in their rows. C8 failed its run on the RTL of release 1.0, and the fix in its row is in the RTL of release 1.1. C9 to C11 come from the sign-off and the global-route databases of release 1.1 and of the clock tree trials that followed it (Clock trees run record, section Trees judged at global route). Their fixes are in release 1.2. C12 to C14 come from the release 1.2 pre-release build of d95647e and the trials that followed it (Accumulator sums run record), C15 and C16 from the second pre-release build of 2e20df4 and the trials after it (Floorplan, Clock trees and Scan enable run records). C14 and C15 are partly closed.
+The cases C6 to C8 concern the BIST token of the RTL's lane control and were found by directed runs after release 1.0. C6 and C7 are closed by the check and the run in their rows. C8 failed its run on the RTL of release 1.0, and the fix in its row is in the RTL of release 1.1. C9 to C11 come from the sign-off and the global-route databases of release 1.1 and of the clock tree trials that followed it (Clock trees run record, section Trees judged at global route). Their fixes are in release 1.2. C12 to C14 come from the release 1.2 pre-release build of d95647e and the trials that followed it (Accumulator sums run record), C15 and C16 from the second pre-release build of 2e20df4 and the trials after it (Floorplan, Clock trees and Scan enable run records), and C17 and C18 from the trials to global route that followed (Clock trees and Placement run records). C14 and C15 are partly closed.
 
 .. list-table::
    :header-rows: 1
@@ -147,10 +147,20 @@ The cases C6 to C8 concern the BIST token of the RTL's lane control and were fou
    * - C15
      - The tree stage cost the placement it started from. The builder clusters sinks only on trees of more than 200 register sinks, so under every clock gate its leaves spread over hundreds of microns, and the leaf step cut them into 3,503 buffers of two or three sinks; with the builder's own buffers the trees took 6,625 cells and 181,008 um2, five or six levels below each gate, and their legalization moved 3,532 cells over 20 um (second pre-release build, 2e20df4). The gates took their clocks 0.8 to 1.0 ns ahead of their registers, and their enables were the worst paths at global route.
      - medium
-     - The builder's buffers are not legalized in its own stage. Under each gate that reaches registers only they are removed and the tree is built again with the gate where placement put it: sinks packed into groups of 8 within 90 um, levels of 8 above, groups split first across SRAMs, and crossing buffers on the feed wires of moved gates (``flow/tree.tcl``, ``flow/cts.tcl``, ``flow/fanout.tcl``). The leaf span target is 120 um (specification, Clock trees). A rebuilt gate drives its tree through one ``sg13g2_buf_16``. In a run of the flow to global route (9029217, with 2610812's tree stage): 3,364 tree cells, 79,128 um2, three levels below a gate, 491 cells moved over 20 um, ``clk_core`` skew 0.536 ns and hold -0.015 ns at global route. Open: ``clk_fabric`` skew is 0.645 ns and four tree pins read up to 305.6 ps at global route, and setup after the global-route repair is -0.007 ns (the packers' gate enables, 5.3 to 5.6 ns of logic) against the +0.15 ns a candidate needs.
+     - The builder's buffers are not legalized in its own stage. Under each gate that reaches registers only they are removed and the tree is built again with the gate where placement put it: sinks packed into groups of 8 within 90 um, levels of 8 above, groups split first across SRAMs, and crossing buffers on the feed wires of moved gates (``flow/tree.tcl``, ``flow/cts.tcl``, ``flow/fanout.tcl``). The leaf span target is 120 um (specification, Clock trees). A rebuilt gate drives its tree through one ``sg13g2_buf_16``. In a run of the flow to global route (9029217, with 2610812's tree stage): 3,364 tree cells, 79,128 um2, three levels below a gate, 491 cells moved over 20 um, ``clk_core`` skew 0.536 ns and hold -0.015 ns at global route. Since then (6586c07, 68ee16e): an SRAM clock gate that no node is early enough for goes to the earliest node with a free load, leaves over 0.3 ns late are moved up the tree, and leaves over 0.15 ns early on the global route get delay cells there. In trial N7 (the RTL of f2f5fce): 3,419 tree cells, 78,549 um2 (N5's tree), 478 cells moved over 20 um, 829 hold cells, setup +0.192 ns and hold +0.001 ns after the global-route repair. Open: at global route ``clk_core`` skew is 0.614 ns against 0.6 and two tree pins read up to 349.9 ps against 300.
      - the trials of the Clock trees run record (section Trees that leave the logic in place), ``check_clocks.tcl``, ``flow/tree_cells.py`` and ``flow/gate_enables.tcl`` in ``make stage-reports``
    * - C16
      - ``scan_en`` is held constant in both modes, so no timing path constrains it, and the placement repair buffered its 8,032 pins with ``sg13g2_buf_1`` cells. One drove 0.430 pF, and a register's scan enable read 2.81 ns at slow against its 2.51 ns limit, so every register that a repair pass upsized pushed a scan pin further over.
      - medium
      - The placement repair builds ``scan_en`` as a tree by position: at most 8 pins within 100 um behind a ``sg13g2_buf_2``, levels of 8 above behind ``sg13g2_buf_4`` (``flow/repair.tcl``). ``flow/check_scan_enable.tcl`` holds every pin of the tree to 80% of its Liberty limit on the extracted layout.
      - ``check_scan_enable.tcl`` in ``make reports-final``: it fails on the second pre-release build's first repair pass (5 pins over, 2.056 ns) and passed on the placement of floorplan trial F5 (0.757 ns worst); Scan enable run record
+   * - C17
+     - Clock-gate enables carried the deepest control logic of their units: the packers' FIFO entry gates took the word-due logic, 5.3 to 5.6 ns at slow, and lane control's data gate the window logic, about 5.8 ns, into gates whose clock comes 0.6 to 0.8 ns ahead of their registers. These were the worst paths at global route in trials TR11 and N2.
+     - high
+     - The entry at the write pointer is written whenever the FIFO has room and the packer is active, since it lies outside the queue, and the data register takes every beat, since the scaler reads it only with ``row_active`` (``rsz_pack``, ``rsz_lane_ctrl``, f2f5fce; specification, section Lane control). An assertion holds that every write finds its gate open.
+     - sign-off's bench, coverage and mutants on the new RTL (16 of 16, 3 of 3, 2 of 2, the same survivors); the assertion fails the bench with the pixel term taken out of the enable; the gate-enable table at global route (trial N5: +0.411 ns worst, against -0.018 ns in TR11)
+   * - C18
+     - Timing-driven global placement buffers high-fanout nets as chains of ``sg13g2_buf_1`` cells: a packer read pointer reached 341 pins 11 levels deep, 4.1 ns of its path to the output register.
+     - medium
+     - The placement repair rebuilds nets of more than 24 pins behind more than 6 levels of buffers as trees by position (``flow/repair.tcl``, cfb6605). Rebuilding every net of more than 24 pins cost 0.31 ns of setup at placement and is not done.
+     - setup after the placement repair on the same database (+0.33 ns with and without the rule); Placement run record, section High-fanout nets

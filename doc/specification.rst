@@ -190,9 +190,9 @@ The builder (``clock_tree_synthesis``) buffers the trunk every 100 um with ``sg1
 - the leaves of the builder's other trees are packed the same way, at most 8 sinks within 90 um behind a ``sg13g2_buf_4``;
 - loads across an SRAM from their driver get a ``sg13g2_buf_8`` at the SRAM's end that faces the channel, on their side, so that the estimate follows the route. The feed wire of a gate or leaf moved up the tree (below) gets the same.
 
-The builder balances each gate's branch against the free-running flops only coarsely. On release 1.0 lane 0's root-gated flops came 0.6 ns early and lane 1's 0.6 ns late. The branches are therefore balanced after the tree, against the free-running flops' mean at slow. A branch that comes early gets ``sg13g2_buf_2`` cells at its gate's clock pin. A branch that comes late has its gate reconnected higher up the tree, never past another gate, through a ``sg13g2_buf_16`` at the new node, so that the long wire to the gate does not load the trunk, and then delay cells as before. Branches within 0.1 ns are left alone. The same move is then made for every gate inside a branch, from the top down, on the registers that no lower gate clocks. Leaves whose registers come more than 0.15 ns before their clock's mean get up to four ``sg13g2_buf_2`` cells ahead of their buffer.
+The builder balances each gate's branch against the free-running flops only coarsely. On release 1.0 lane 0's root-gated flops came 0.6 ns early and lane 1's 0.6 ns late. The branches are therefore balanced after the tree, against the free-running flops' mean at slow. A branch that comes early gets ``sg13g2_buf_2`` cells at its gate's clock pin. A branch that comes late has its gate reconnected higher up the tree, never past another gate, through a ``sg13g2_buf_16`` at the new node, so that the long wire to the gate does not load the trunk, and then delay cells as before. The new node is the first with a free load that is predicted to make the gate 0.3 ns early enough, which covers the new buffer; where none is, the earliest node with a free load is taken, if it gains more than 0.1 ns. Branches within 0.1 ns are left alone. The same move is then made for every gate inside a branch, from the top down, on the registers that no lower gate clocks. Leaves whose registers come more than 0.15 ns before their clock's mean get up to four ``sg13g2_buf_2`` cells ahead of their buffer. The global-route stage takes the same step again on the global route's parasitics and routes the new cells before its repair, because the balance runs on placement estimates: in release 1.2's trial N6, ``clk_core``'s skew was under 0.6 ns at the tree and 0.774 ns at global route, and with the step (trial N7) 0.614 ns (Clock trees run record).
 
-The SRAM clock lead (R5) uses the same move. Each SRAM clock gate is reconnected up its lane's branch until the SRAM clock leads the flops at the macro's pins by about 0.9 ns at slow, and never past the lane's root gate. The branches are balanced once before the SRAM clocks and once after, because the flops at an SRAM's pins include BIST registers outside the lane's branch, so a later change of the branch would move the lead. A leaf that clocks a port register more than 0.2 ns from its clock's mean is then moved like a gate. The fabric balance (R6) comes last, as a chain of buffers at the ``clk_fabric`` port, each legalized before its delay is measured.
+The SRAM clock lead (R5) uses the same move. Each SRAM clock gate is reconnected up its lane's branch until the SRAM clock leads the flops at the macro's pins by about 0.9 ns at slow, and never past the lane's root gate. The branches are balanced once before the SRAM clocks and once after, because the flops at an SRAM's pins include BIST registers outside the lane's branch, so a later change of the branch would move the lead. A leaf that clocks a port register more than 0.2 ns from its clock's mean is then moved like a gate, and so is any leaf whose registers come more than 0.3 ns after their clock's mean: the builder's trees ignore the SRAMs, and in release 1.2's trials a branch of lane 0's settings banks south of lane 0's column-sum SRAM hung from a ``clk_fabric`` node north of it and came 0.5 ns late (Clock trees run record, trials N3 and N4). The fabric balance (R6) comes last, as a chain of buffers at the ``clk_fabric`` port, each legalized before its delay is measured.
 
 ``rst_core_n`` and ``rst_fabric_n`` are active low. Each passes through a two-flop synchronizer in its own domain, for assertion as well as release. Registers that the other domain or an output port reads are reset through their D input on the ungated clock, with the flop's reset pin inactive, so that clearing them is an ordinary timed path. Other registers use the synchronized reset on their reset pins. Both clocks run during reset.
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. CI (``.ci/run`` on a clean checkout, with an empty HOME) took 19 min 56 s on 3bae2b5 when run alone, 21 min 16 s on 9df5824 with a clock tree stage running beside it, 19 min 35 s on 088eb90 beside a repair stage, and 23 min 23 s and 23 min 45 s on f95d093 and 2e20df4 beside full builds; ``make regfile-latency`` takes about 50 s of it when run alone. ``make test`` runs the flow through global placement, so the floorplan changes of 4a05a7f are in it; the commits after 3bae2b5 change no file that it runs. Slack is at the slow corner (setup) and the fast corner (hold), with the flow's own parasitics up to global route and extracted ones after it. Overflow is the global route's total, DRC the detailed router's count, and area the standard-cell area with the placement utilization over the core.
+Each row is one run of the flow that decided something. CI (``.ci/run`` on a clean checkout, with an empty HOME) took 22 min on 6586c07 beside a candidate build and two trials, 19 min 56 s on 3bae2b5 when run alone, 21 min 16 s on 9df5824 with a clock tree stage running beside it, 19 min 35 s on 088eb90 beside a repair stage, and 23 min 23 s and 23 min 45 s on f95d093 and 2e20df4 beside full builds; ``make regfile-latency`` takes about 50 s of it when run alone. ``make test`` runs the flow through global placement, so the floorplan changes of 4a05a7f are in it; the RTL change of f2f5fce is in it, and the commits after 6586c07 change no file that it runs. Slack is at the slow corner (setup) and the fast corner (hold), with the flow's own parasitics up to global route and extracted ones after it. Overflow is the global route's total, DRC the detailed router's count, and area the standard-cell area with the placement utilization over the core.
 
 .. list-table::
    :header-rows: 1
@@ -358,3 +358,57 @@ Each row is one run of the flow that decided something. CI (``.ci/run`` on a cle
      - 0
      - 
      - accumulators +2.339 / +2.531 ns; 3,364 tree cells, 79,128 um2; 491 cells moved over 20 um; clk_core skew 0.536 ns
+   * - high-fanout trees, all 233 nets over 24 pins (``placement.rst``)
+     - trial, on TR11's placed database
+     - placement repair
+     - +0.02
+     - 0.000
+     - 
+     - 
+     - 
+     - 2,498 buffers in place of 2,227
+   * - high-fanout trees, nets over 24 pins and 6 levels (``placement.rst``)
+     - cfb6605's rule, on TR11's placed database
+     - placement repair
+     - +0.33
+     - 0.000
+     - 
+     - 
+     - 
+     - 10 nets, 511 buffers in place of 554
+   * - tree trial TR12, repair margins (``clock_trees.rst``)
+     - TR11 with margins of 0.2 ns
+     - global route and repair
+     - +0.155
+     - 0.000
+     - -0.016
+     - 0
+     - 
+     - 491 cells moved over 20 um; 915 hold cells
+   * - trial N2, packer entry gates on room (``clock_trees.rst``)
+     - RTL of f2f5fce without its data-gate change
+     - global route and repair
+     - +0.146
+     - 0.000
+     - -0.083
+     - 0
+     - 
+     - lane 0's SRAM clocks not moved; 744 cells moved over 20 um; 1,317 hold cells
+   * - trial N5, SRAM clock move fallback (``clock_trees.rst``)
+     - f2f5fce's RTL, 6586c07's flow with a tree margin of 0.2 ns
+     - global route and repair
+     - +0.102
+     - 0.000
+     - +0.002
+     - 0
+     - 
+     - 3,419 tree cells, 78,549 um2; 478 cells moved over 20 um; 829 hold cells
+   * - trial N7, early leaves on the global route (``clock_trees.rst``)
+     - 68ee16e, from N6's tree database
+     - global route and repair
+     - +0.192
+     - 0.000
+     - +0.001
+     - 0
+     - 
+     - accumulators +2.341 / +2.600 ns; clk_core skew 0.614 ns; 478 cells moved over 20 um; 829 hold cells

@@ -370,3 +370,48 @@ global-route overflow                                               0
 =========================================== ======================= =======================
 
 The gates' clock lead fell to about 0.75 ns with three levels below them, and the worst gate-enable path at global route is lane 1's packer entry gate 7 at -0.007 ns, from ``u_pack.remaining[15]_reg`` through 5.32 ns of logic; the packers' other entry gates follow with 5.3 to 5.6 ns (``flow/path_table.tcl`` on the trial's ``5_1_grt.odb``). ``check_clocks.tcl`` at global route failed on ``clk_fabric`` skew (0.645 ns against 0.6) and on four tree pins, the worst ``clock_feed27066/A`` at 305.6 ps, the input of a feed buffer that the branch balance added. Setup after the global-route repair is still short of the +0.15 ns that a candidate needs; hold (-0.015 ns) and the cells moved (491) now meet the candidate's figures.
+
+Gate enables, repair margins, SRAM clock moves and early leaves (TR12, N1 to N7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After TR11 the worst paths at global route were gate enables, and setup after the global-route repair stayed under the +0.15 ns that a candidate needs. Seven more trials were run to global route, each at 4 threads, two or three side by side, from the trial scripts of TR11 (``flow/tree.tcl``, ``flow/cts.tcl``, ``flow/grt.tcl``, then ``flow/check_clocks.tcl`` and the displacement count). TR12 starts from TR11's ``4_1_tree.odb`` (2e20df4's netlist). N1 to N4 are full runs from synthesis of the RTL of f2f5fce (N1 and N2 without its data-gate change), N5 and N6 start from N3's ``4_1_tree.odb``, and N7 from N6's ``4_cts.odb``.
+
+- **TR12**: TR11 with setup repair to a margin of 0.2 ns at the tree and at global route.
+- **N1**: the packer's FIFO entry gates open on room (f2f5fce), on TR11's flow.
+- **N2**: N1 with the high-fanout trees of the placement repair (cfb6605) and TR12's margins.
+- **N3**: the RTL of f2f5fce, N2's flow, leaves over 0.3 ns late moved up the tree, and a hold pass at global route when hold is under -0.03 ns.
+- **N4**: N3 without the late-leaf move.
+- **N5**: N3 with the fallback of the gate move: where no node is 0.3 ns early enough, the earliest node with a free load that gains over 0.1 ns.
+- **N6**: N5 with a setup margin of 0.4 ns at the tree (6586c07).
+- **N7**: N6's tree with delay cells ahead of the leaves that come over 0.15 ns early on the global route, routed before the repair (68ee16e).
+
+=========== ============ ============ ============ ============= ========== ===============================
+trial       setup, tree  setup, GRT   hold, GRT    moved > 20 um hold cells check_clocks at global route
+=========== ============ ============ ============ ============= ========== ===============================
+TR11        -0.333       -0.007       -0.015       491           915        2 fails
+TR12        -0.274       +0.155       -0.016       491           915        2 fails
+N1          -0.021       +0.013       -0.018       720           1,334      3 fails (lane 0 SRAM leads)
+N2          -0.012       +0.146       -0.083       744           1,317      3 fails (lane 0 SRAM leads)
+N3          +0.352       +0.099       -0.002       696           1,114      3 fails
+N4          +0.352       +0.101       +0.001       678           1,107      4 fails
+N5          +0.352       +0.102       +0.002       478           829        4 fails
+N6          +0.352       +0.097       +0.001       478           829        2 fails
+N7          (N6)         +0.192       +0.001       (N6)          (N6)       2 fails
+=========== ============ ============ ============ ============= ========== ===============================
+
+Setup is the worst slack at slow after each stage's repair, hold the worst at fast, both in ns. "Moved" counts cells that moved over 20 um from the placed database to ``4_cts.odb``, and "hold cells" the buffers of the tree stage's hold repair. No trial overflowed at global route.
+
+What the trials showed:
+
+- **The packers' gate enables.** With the entry gates opened on room (N1), the packers left the worst paths: in N5 the ten worst gate-enable paths at global route have +0.411 to +1.524 ns (``flow/gate_enables.tcl``), against -0.018 to +0.229 ns in TR11. The worst is now lane 1's interpolator stage gate, with a lead of 0.730 ns.
+- **Lane control's data gate.** In N2 the one path under +0.15 ns after the global-route repair was lane 0's data gate enable, +0.146 ns: from ``u_ctrl.rows_left[1]_reg`` through 5.8 ns of window logic into a gate whose clock came about 0.6 ns ahead of its registers. The data register now takes every beat (f2f5fce), and from N3 on that gate is not among the worst.
+- **Margins.** On TR11's tree the margins alone took the global-route repair from -0.007 to +0.155 ns (TR12). In N3 to N5 one path stayed at about +0.10 ns: lane 1's ``u_ctrl.lane_sof_reg`` to ``u_hscale.step_sum[25]_reg``, 6.0 ns of logic with two placement chain buffers, which had +0.352 ns at the tree, outside the tree repair's margin of 0.2 ns, and read -0.119 ns at global route before its repair. The next path had +0.25 ns. In N6 the tree's margin of 0.4 ns took that path to +0.411 ns in the setup repair, but the hold repair that follows gave back 0.06 ns, and the path read +0.097 ns after the global-route repair.
+- **Early leaves on the global route.** At global route that path captured 0.36 ns before ``clk_core``'s mean, 0.15 ns earlier than at the tree: the branch balance runs on placement estimates, and ``clk_core``'s skew grew from under 0.6 ns at the tree to 0.774 ns at global route (N6). N7 gives each leaf over 0.15 ns early on the global route delay cells, as the tree stage does on its estimates, and routes them before the repair: 31 leaves took 32 cells, skew fell to 0.614 ns, and setup after the repair rose to +0.192 ns, the same path still the worst. The next path, in lane 1's normalizer, has +0.25 ns.
+- **Lane 0's SRAM clocks.** On the new netlist, lane 0's SRAM clocks started 0.15 to 0.30 ns after their registers, and no node of the branch up to the root gate was 1.45 ns ahead, which the move asked for (0.9 ns of lead and 0.3 ns for the new buffer). They were not moved (N1 to N4), leads stayed negative, and the hold repair at the tree took some 400 more cells, which pushed the displacement over 500. With the fallback (N5) they moved 11 levels up and led by 0.70 and 0.72 ns; hold cells fell to 829 and cells moved to 478.
+- **Late leaves.** Moving leaves over 0.3 ns late took ``clk_fabric`` skew at global route from 0.573 ns (N4) to 0.452 ns (N3).
+- **Antenna diodes on a clock net.** In N3 the antenna repair at global route put six diodes on the net of a gate's drive buffer, which already drove eight leaves, and ``check_clocks.tcl`` counted 14 clock pins against the fanout of 8. The repair does not yet keep off clock nets.
+- **Hold at global route.** In N2 one scan shift path read -0.083 ns at global route, behind a leaf whose wire grew there. The small hold pass at global route left -0.002 to +0.002 ns from N3 on.
+
+N7 meets every figure that a release candidate needs before routing: setup +0.192 ns after the global-route repair, hold +0.001 ns, no overflow, 478 cells moved over 20 um by the tree stage, 829 hold cells, and the tree's cells counted. Its accumulators keep +2.341 and +2.600 ns at global route, and its SRAM leads are 0.855 to 0.957 ns at slow. The tree's own targets fail on two items: ``clk_core`` skew 0.614 ns against 0.6, and two tree pins over 300 ps at slow, the worst the input of a leaf delay cell at 349.9 ps.
+
+The tree's own targets at global route (``check_clocks.tcl``) also failed in N5: ``clk_core`` skew 0.756 ns against 0.6, one port register 0.411 ns from the mean against 0.4 (sign-off's limit is 0.5), and three tree pins up to 328.7 ps against 300, the worst the input of a crossing buffer. At the tree the same check passes in N5. The gap is the branch balance, which runs on placement estimates; a balance on global-route parasitics is still to be written. In N5 the tree took 3,419 cells, 78,549 um2 (``flow/tree_cells.py``).
