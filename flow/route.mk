@@ -61,6 +61,10 @@ reports-final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	  $(OPENROAD) flow/check_sram_hold.tcl -log $(LOGS)/check_sram_hold.log || status=1; \
 	CHECK_ODB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/6_final_CORNER.spef \
 	  $(OPENROAD) flow/check_scan_enable.tcl -log $(LOGS)/check_scan_enable.log || status=1; \
+	$(OPENROAD_PYTHON) -exit flow/detour_nets.py $(BUILD)/6_final.odb $(REPORTS)/detour_nets.txt \
+	  > $(LOGS)/detour_nets.log || status=1; \
+	CHECK_ODB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/6_final_CORNER.spef DETOUR_FILE=$(REPORTS)/detour_nets.txt \
+	  $(OPENROAD) flow/check_detours.tcl -log $(LOGS)/check_detours.log || status=1; \
 	$(PYTHON_EXE) flow/check_gds_layers.py $(BUILD)/6_final.gds pompano_rsz \
 	  > $(REPORTS)/check_gds_layers.rpt || status=1; \
 	cat $(REPORTS)/check_gds_layers.rpt; \
