@@ -143,7 +143,7 @@ The cases C6 to C8 concern the BIST token of the RTL's lane control and were fou
      - The placer reads nets across an SRAM as straight wires. It put lane 0's input scaler, half its accumulator and part of its control above lane 0's column-sum SRAM, whose pins face south: 168 nets crossed that SRAM and routed round its end, up to 1,600 um for 200 to 440 um of half-perimeter, and ``held_sum[14]_reg/Q`` carried 301 fF. The tree stage's legalization also moved about 2,700 cells over 20 um, which cost the accumulator about 2 ns between placement and the tree.
      - medium
      - Partly closed. The accumulator's arriving and held sums take rows in the slices under the column-sum SRAM, the SRAM address and enable registers are held at the pins that they drive, and lane control counts with the middle band for the band heights (``flow/slices.py``, ``flow/macros.py``; specification, section Floorplan). Nets of lane logic crossing an SRAM at placement fell from 99 to 14 (``flow/crossings.py``); 9 of the rest are the accumulator's line index, and the register file still straddles lane 0's column-sum SRAM on 49 nets. Closing the band above each column-sum SRAM had crowded the centre and was reverted. The tree's displacement is C15.
-     - the crossing counts by unit of the Floorplan run record; the detour count after routing of a candidate build (not yet run)
+     - the crossing counts by unit of the Floorplan run record; ``flow/check_detours.tcl`` after routing: the third pre-release build (68ee16e) has 124 signal nets routed over twice their half-perimeter plus 150 um against at most 20, none within 0.5 ns of its requirement (Release run record), so the figure is missed
    * - C15
      - The tree stage cost the placement it started from. The builder clusters sinks only on trees of more than 200 register sinks, so under every clock gate its leaves spread over hundreds of microns, and the leaf step cut them into 3,503 buffers of two or three sinks; with the builder's own buffers the trees took 6,625 cells and 181,008 um2, five or six levels below each gate, and their legalization moved 3,532 cells over 20 um (second pre-release build, 2e20df4). The gates took their clocks 0.8 to 1.0 ns ahead of their registers, and their enables were the worst paths at global route.
      - medium

@@ -47,13 +47,17 @@ The second pre-release build, a clean ``make signoff`` of 2e20df4, stopped in th
 Changes after the second pre-release build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-None of these has been built to sign-off yet; their figures come from trials up to global route (``runs/floorplan.rst``, ``runs/clock_trees.rst``, ``runs/scan_enable.rst``).
+None of these has been built to sign-off yet. Their figures come from trials up to global route (``runs/floorplan.rst``, ``runs/clock_trees.rst``, ``runs/scan_enable.rst``, ``runs/placement.rst``) and from the third pre-release build of 68ee16e, which routed clean and whose sign-off had not finished when these notes were written (``runs/release.rst``).
 
 - Floorplan: the accumulator's arriving and held sums take rows in the slices, the SRAM address and enable registers are held at their pins, and lane control counts with the middle band. Nets of lane logic that cross an SRAM at placement fell from 99 to 14 (design review C14).
 - Clock trees: the builder's buffers are legalized once, after the rework; every gate that reaches registers only gets its tree built again from its sinks, packed 8 to a leaf within 90 um, with the gate at their centre and one ``sg13g2_buf_16`` beside it; groups are split across SRAMs, and feed wires across an SRAM get a buffer at its end. The leaf span target is 120 um. In a run to global route the tree took 3,364 cells (79,128 um2) against 6,625 (181,008 um2), and moved 491 cells over 20 um against 3,532 (C15, partly closed).
 - Scan enable: a buffer tree by position, and ``check_scan_enable.tcl`` in the final checks (C16).
 - Repair passes: each summary gives the pass's own worst slack beside the extraction after it, and a legalization that needs more than 300 cells freed stops the stage.
 - ``make stage-reports`` adds the SRAM-crossing nets by unit, a placement picture by unit, the trees' cells and the worst clock-gate enable paths.
+- RTL (f2f5fce): the packer's FIFO entry at the write pointer is written whenever the FIFO has room and the packer is active, and lane control's data register takes every beat. Their gate enables no longer carry the word-due and window logic (design review C17). The cost is some clock power on the entry and data registers outside real writes and window beats, which no run has measured.
+- Placement repair: nets of more than 24 pins that placement chained over more than 6 levels of buffers are rebuilt as trees by position (C18).
+- Tree and global route: setup repair to margins of 0.4 ns at the tree and 0.2 ns at global route; SRAM clocks and late leaves are always moved up the tree where a node gains; leaves that come early on the global route get delay cells there, routed before the repair; a small hold pass at global route. Before routing, the third build had setup +0.183 ns and hold +0.002 ns, 469 cells moved by the tree stage and 827 hold cells.
+- ``flow/check_detours.tcl`` in the final checks: at most 20 signal nets routed over twice their half-perimeter plus 150 um, none within 0.5 ns of its requirement. The third build has 124 such nets, none within 0.5 ns.
 
 Release 1.1
 -----------

@@ -1,6 +1,27 @@
 Release build
 =============
 
+Release 1.2 pre-release, third build (68ee16e)
+----------------------------------------------
+
+The third candidate is the flow of 68ee16e on the RTL of f2f5fce (design review C17, C18; ``clock_trees.rst``, trials N1 to N7). Its build is ``make signoff`` in a fresh clone with an empty build folder, in one invocation at 4 threads a tool. The clone was made at 6586c07 and fast-forwarded to 68ee16e while the tree stage ran, before global route began; the two commits differ only in ``flow/grt.tcl``, which no earlier stage reads, and the synthesized netlist is byte-identical to that of trials N3 to N7. Before routing it met every figure that a candidate needs:
+
+============================ ========== ============ ============ ============ ==========
+stage                        minutes    setup WNS    setup TNS    hold WNS     overflow
+============================ ========== ============ ============ ============ ==========
+synthesis to placement       4          0.000        0.000        -0.283
+clock trees and repair       37         +0.352       0.000        +0.040
+global route and repair      4          +0.183       0.000        +0.002       0
+detailed route               74                                                0 DRC
+repair pass 1, input                    +0.45                     -0.04
+============================ ========== ============ ============ ============ ==========
+
+Slack is at the slow corner (setup) and the fast corner (hold), with ideal clocks at placement, estimates at the tree and global route, and the stage's own extraction after routing. At the tree stage 469 cells moved over 20 um from placement, and its hold repair added 827 cells. On the global route 24 leaves took 25 early-leaf delay cells. The first extraction reads setup 0.27 ns better than the global route, so the loss that the repair margin covers did not occur here; its worst path is ``u_bist_if.pin_en_reg`` into lane 0's column-sum SRAM (+0.45 ns). The first repair pass read 30 violations (12 slew, 15 capacitance and 3 fanout pins besides hold), no endpoint within its setup margin, and 102 hold endpoints; it added 106 cells and resized 7. The worst slew, 4.14 ns on the net of ``_72924_/Y``, drives ``place17380``, ``place17385`` and an antenna diode.
+
+Detours after routing (``flow/check_detours.tcl`` from 8dc36e9, run by hand on this build's ``5_2_route.odb`` and its extraction, since the build's checkout predates the check): 124 of 68,216 routed signal nets are over twice their half-perimeter plus 150 um, against at most 20, and none lies on a path within 0.5 ns of its requirement at slow (the nearest at +0.886 ns; two, among them a scan-enable leaf net, are untimed in the functional mode). By unit: 73 nets without a unit in their name (buffer and synthesis nets), 22 in lane 1 and 17 in lane 0 at the lane level, most of them the scaler's column-sum bus (``hcol_sum``, ``hcol_line``) that the specification takes through the channels, 9 in the register file's lane 0 staging and crop registers, and 3 in lane 0's scaler. The detour figure is missed.
+
+The build's repair passes, views and sign-off had not finished when these records were written (the first pass was in its antenna rounds 70 minutes in), so no sign-off figure of this candidate is recorded here, and the committed views and pending list are still the first pre-release build's.
+
 Release 1.2 pre-release, second build (2e20df4)
 -----------------------------------------------
 

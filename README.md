@@ -4,7 +4,7 @@ Pompano-RSZ is a multi-ROI crop-and-resize engine for an industrial smart-camera
 
 ![Routed layout](doc/layout.png)
 
-**Status: not signed off.** Release 1.2 carries the register port of d1dda9e, which registers each access before it acts (interface document, section Access order). Its first pre-release build, a clean `make signoff` of d95647e (`runs/release.rst`), left two misses, which stand in `signoff/pending` with that build's views: setup 0.065 ns short at slow on lane 1's accumulator, and one register output at 301 fF against 300. The figures below are still that build's, and the committed views and pending list belong to it. The second pre-release build, a clean `make signoff` of 2e20df4 (unit-by-unit synthesis, design review C12, and new repair margins, C13), stopped in its second repair pass before sign-off. Its records showed three causes, all before routing: lane 0's accumulator and control sat on the far side of its column-sum SRAM (C14), the tree stage added 181,008 um2 of buffers and moved 3,532 cells over 20 um (C15), and `scan_en` was buffered with `sg13g2_buf_1` cells that left scan pins over their slew limit (C16). The flow now places the accumulator's arriving and held sums in the slices and its SRAM control registers at their pins (nets of lane logic crossing an SRAM at placement: 99 before, 14 now, `runs/floorplan.rst`), rebuilds the trees under register-only clock gates (accumulator slack +2.34/+2.53 ns at global route against +0.56/+0.63), and builds `scan_en` as a tree with a check at 80% of its limit (`runs/scan_enable.rst`). No build of this flow has been routed yet. A run of it from 2e20df4's netlist to global route (9029217, and 2610812's tree stage on the same tree database, `runs/clock_trees.rst`) gave setup -0.007 ns and hold -0.015 ns after the global-route repair, with 491 cells moved over 20 um and 79,128 um2 of tree cells; setup is short of the +0.15 ns that a candidate needs before routing, its worst paths being the packers' gate enables (5.3 to 5.6 ns of logic into gates about 0.75 ns ahead of their registers), and the tree missed two of its own targets by small margins (`clk_fabric` skew 0.645 ns, four tree pins up to 305.6 ps). Release 1.1 (`doc/release_notes.rst`) was SIGNOFF FAIL with a register-bus setup miss, clock slew at typical and stale views. The RTL is frozen at commit f7381d9, and every later RTL change names its reason in its commit.
+**Status: not signed off.** Release 1.2 carries the register port of d1dda9e, which registers each access before it acts (interface document, section Access order). Its first pre-release build, a clean `make signoff` of d95647e (`runs/release.rst`), left two misses, which stand in `signoff/pending` with that build's views: setup 0.065 ns short at slow on lane 1's accumulator, and one register output at 301 fF against 300. The figures below are still that build's, and the committed views and pending list belong to it. The second pre-release build, a clean `make signoff` of 2e20df4 (unit-by-unit synthesis, design review C12, and new repair margins, C13), stopped in its second repair pass before sign-off. Its records showed three causes, all before routing: lane 0's accumulator and control sat on the far side of its column-sum SRAM (C14), the tree stage added 181,008 um2 of buffers and moved 3,532 cells over 20 um (C15), and `scan_en` was buffered with `sg13g2_buf_1` cells that left scan pins over their slew limit (C16). The flow now places the accumulator's arriving and held sums in the slices and its SRAM control registers at their pins (nets of lane logic crossing an SRAM at placement: 99 before, 14 now, `runs/floorplan.rst`), rebuilds the trees under register-only clock gates (accumulator slack +2.34/+2.53 ns at global route against +0.56/+0.63), and builds `scan_en` as a tree with a check at 80% of its limit (`runs/scan_enable.rst`). The RTL of f2f5fce takes the deep control logic off the packers' FIFO entry gates and lane control's data gate (design review C17), and the flow of 68ee16e repairs to setup margins, rebuilds the placement's buffer chains on high-fanout nets (C18), always moves the SRAM clocks early, and delays early leaves on the global route (`runs/clock_trees.rst`, trials N1 to N7). A third pre-release build of 68ee16e (`runs/release.rst`) met every figure a candidate needs before routing: setup +0.183 ns and hold +0.002 ns after the global-route repair, no overflow, 469 cells moved over 20 um by the tree stage, 827 hold cells; it routed with no DRC, and its first extraction reads setup +0.45 ns and hold -0.04 ns. It misses the routed detour figure: 124 signal nets are routed over twice their half-perimeter plus 150 um against at most 20, none within 0.5 ns of its requirement. Its repair passes, views and sign-off had not finished when this status was written, so release 1.2 has no sign-off figures of it yet. Release 1.1 (`doc/release_notes.rst`) was SIGNOFF FAIL with a register-bus setup miss, clock slew at typical and stale views. The RTL is frozen at commit f7381d9, and every later RTL change names its reason in its commit.
 
 ## Targets and results
 
