@@ -20,7 +20,7 @@ Slack is at the slow corner (setup) and the fast corner (hold), with ideal clock
 
 Detours after routing (``flow/check_detours.tcl`` from 8dc36e9, run by hand on this build's ``5_2_route.odb`` and its extraction, since the build's checkout predates the check): 124 of 68,216 routed signal nets are over twice their half-perimeter plus 150 um, against at most 20, and none lies on a path within 0.5 ns of its requirement at slow (the nearest at +0.886 ns; two, among them a scan-enable leaf net, are untimed in the functional mode). By unit: 73 nets without a unit in their name (buffer and synthesis nets), 22 in lane 1 and 17 in lane 0 at the lane level, most of them the scaler's column-sum bus (``hcol_sum``, ``hcol_line``) that the specification takes through the channels, 9 in the register file's lane 0 staging and crop registers, and 3 in lane 0's scaler. The detour figure is missed.
 
-The build's repair passes, views and sign-off had not finished when these records were written (the first pass was in its antenna rounds 70 minutes in), so no sign-off figure of this candidate is recorded here, and the committed views and pending list are still the first pre-release build's.
+The build's repair passes, views and sign-off had not finished when these records were written. After 94 minutes the first pass was in the last of its three antenna rounds: the first detailed route of its 126 changed nets left 20 nets over the antenna ratio, and each round since has left one, so no sign-off figure of this candidate is recorded here, and the committed views and pending list are still the first pre-release build's.
 
 Release 1.2 pre-release, second build (2e20df4)
 -----------------------------------------------
