@@ -134,8 +134,10 @@ class Case:
     def idle(self, cycles):
         self.stream.extend([0] * cycles)
 
-    def frame(self, lines, gaps=None, start=True):
-        """Append a frame, with idle cycles before random beats after the first if gaps is a seed."""
+    def frame(self, lines, gaps=None, start=True, open_end=False):
+        """Append a frame, with idle cycles before random beats after the first if gaps is a seed.
+
+        With open_end the last line has no tlast."""
         rng = random.Random(gaps)
         if start:
             self.frame_starts.append(self.cycle)
@@ -149,7 +151,7 @@ class Case:
                 for k, (red, green, blue) in enumerate(line[x:x + 2]):
                     data |= (red | green << 8 | blue << 16) << (24 * k)
                 user = int(start and y == 0 and x == 0)
-                last = int(x + 2 == len(line))
+                last = int(x + 2 == len(line) and not (open_end and y == len(lines) - 1))
                 self.stream.append(1 << 50 | user << 49 | last << 48 | data)
         return self.frame_starts[-1] if start else None
 
@@ -404,6 +406,31 @@ def shortfall():
     return case
 
 
+def skipgap():
+    case = Case("skipgap", 0, "Frame starts soon after a shortfall of a tensor that owes no byte.")
+    setup = Setup(crop_x=16, crop_y=1, hratio=11, vratio=1, columns=15, rows=1, out_w=2, out_h=1)
+    case.configure(0, normalizer(setup, (1.0, 2.0, 1.0)))
+    case.configure(1, normalizer(replace(setup, crop_x=18), (2.0, 1.0, 1.0)))
+
+    # a short line after both output pixels, then a whole frame 0 to 48 cycles after its last beat
+    for gap in range(49):
+        lines = picture(1000 + gap, 200, 3)
+        case.frame([line[:130] for line in lines[:2]])
+        case.idle(gap)
+        case.frame(picture(1100 + gap, 200, 3))
+
+    # a short frame after both output pixels, a frame of 1 to 6 beats, then a whole frame at once
+    for beats in range(1, 7):
+        lines = picture(1200 + beats, 200, 2)
+        case.frame([lines[0], lines[1][:100]], open_end=True)
+        case.frame([picture(1300 + beats, 2 * beats, 1)[0]], open_end=True)
+        case.frame(picture(1400 + beats, 200, 3))
+
+    for lane in range(model.LANES):
+        case.expect(lane, "SS" * 49 + "SkS" * 6, [model.SHORT_LINE, 0] * 49 + [model.SHORT_FRAME, 0] * 6)
+    return case
+
+
 def update():
     case = Case("update", 1, "Staging writes without update, updates between frames and the 32-beat rule.")
     base = Setup(hratio=4, vratio=2, crop_x=4, crop_y=2, columns=24, rows=6, out_w=16, out_h=5,
@@ -534,7 +561,7 @@ def check_pair_mixtures():
         pair(f"pair mixture {choice}", setups).run()
 
 
-BUILDERS = (workload, backtoback, narrow, extremes, shortfall, update, first, pair_a, pair_b, cancel)
+BUILDERS = (workload, backtoback, narrow, extremes, shortfall, skipgap, update, first, pair_a, pair_b, cancel)
 
 
 # Output

@@ -107,6 +107,7 @@ module pompano_rsz #(
   settings_t [LANES-1:0] pending;
   logic      [LANES-1:0] update_req;
   logic      [LANES-1:0] update_ack;
+  logic      [LANES-1:0] reload;
   logic      [LANES-1:0] clear_req;
   events_t   [LANES-1:0] clear_mask;
   events_t   [LANES-1:0] sticky;
@@ -140,6 +141,7 @@ module pompano_rsz #(
     .pending        (pending),
     .update_req     (update_req),
     .update_ack     (update_ack),
+    .reload         (reload),
     .clear_req      (clear_req),
     .clear_mask     (clear_mask),
     .sticky         (sticky),
@@ -203,6 +205,7 @@ module pompano_rsz #(
       .pending       (pending[lane]),
       .update_req    (update_req[lane]),
       .update_ack    (update_ack[lane]),
+      .reload        (reload[lane]),
       .clear_req     (clear_req[lane]),
       .clear_mask    (clear_mask[lane]),
       .sticky        (sticky[lane]),

@@ -1,7 +1,8 @@
 // ISP stream input register and lane broadcast
 module rsz_axis_in (
   input  logic        clk,
-  // Output registers reset through D and the others on the reset pin
+  // The ready register resets through D, the others on the reset pin, and the port is low
+  // whenever the reset is
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
   /* verilator lint_on SYNCASYNCNET */
@@ -18,18 +19,22 @@ module rsz_axis_in (
   output logic        beat_eol
 );
 
+  logic ready;
   logic beat_accept;
 
   assign beat_accept = s_axis_tvalid & s_axis_tready;
 
-  // Ready, high outside reset
+  // Ready, high outside reset. The register takes the reset one edge after the registers on the
+  // reset pin, so the port is gated by the reset itself and closes on the edge where they do.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s_axis_tready <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      s_axis_tready <= 1'b1;
+      ready <= 1'b1;
     end
   end
+
+  assign s_axis_tready = ready & rst_n;
 
   // Beat valid
   always_ff @(posedge clk or negedge rst_n) begin

@@ -7,7 +7,8 @@ module rsz_axis_out #(
   parameter int LANES = 3
 ) (
   input  logic                   clk,
-  // Output registers reset through D and the others on the reset pin
+  // Output registers reset through D, the others on the reset pin, and the valid port is low
+  // whenever the reset is
   /* verilator lint_off SYNCASYNCNET */
   input  logic                   rst_n,
   /* verilator lint_on SYNCASYNCNET */
@@ -34,6 +35,7 @@ module rsz_axis_out #(
   } word_t;
 
   logic [1:0] last_lane;
+  logic       output_valid;
   logic       skid_valid;
   word_t      skid_word;
   word_t      output_word;
@@ -97,7 +99,7 @@ module rsz_axis_out #(
   // Skid buffer
   logic output_free;
 
-  assign output_free = !m_axis_tvalid | m_axis_tready;
+  assign output_free = !output_valid | m_axis_tready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,14 +117,17 @@ module rsz_axis_out #(
     end
   end
 
-  // Output register
+  // Output register. Its valid takes the reset one edge after the registers on the reset pin, so
+  // the port is gated by the reset itself and no word leaves after they are cleared.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_axis_tvalid <= 1'b0;
+      output_valid <= 1'b0;
     end else if (output_free) begin
-      m_axis_tvalid <= skid_valid | pop;
+      output_valid <= skid_valid | pop;
     end
   end
+
+  assign m_axis_tvalid = output_valid & rst_n;
 
   // Keep, last and dest are reset and load only with a word, so they are never unknown at the port
   logic load_output;

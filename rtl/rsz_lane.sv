@@ -15,6 +15,7 @@ module rsz_lane (
   input  rsz_pkg::settings_t   pending,
   input  logic                 update_req,
   output logic                 update_ack,
+  output logic                 reload,
   input  logic                 clear_req,
   input  rsz_pkg::events_t     clear_mask,
   output rsz_pkg::events_t     sticky,
@@ -72,6 +73,8 @@ module rsz_lane (
   logic        pack_done;
   logic        pack_overflow;
   logic        pack_skipped;
+  logic        pack_closed;
+  logic        pack_closed_parity;
   logic [6:0]  unit_busy;
 
   rsz_lane_ctrl u_ctrl (
@@ -86,6 +89,7 @@ module rsz_lane (
     .pending       (pending),
     .update_req    (update_req),
     .update_ack    (update_ack),
+    .reload        (reload),
     .clear_req     (clear_req),
     .clear_mask    (clear_mask),
     .sticky        (sticky),
@@ -110,6 +114,8 @@ module rsz_lane (
     .pack_done     (pack_done),
     .pack_overflow (pack_overflow),
     .pack_skipped  (pack_skipped),
+    .pack_closed   (pack_closed),
+    .pack_closed_parity(pack_closed_parity),
     .unit_busy     (unit_busy),
     .root_enable   (root_enable)
   );
@@ -303,6 +309,8 @@ module rsz_lane (
     .done         (pack_done),
     .overflow     (pack_overflow),
     .skipped      (pack_skipped),
+    .closed       (pack_closed),
+    .closed_parity(pack_closed_parity),
     .fifo_valid   (fifo_valid),
     .fifo_data    (fifo_data),
     .fifo_keep    (fifo_keep),

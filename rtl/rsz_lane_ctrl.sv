@@ -20,6 +20,7 @@ module rsz_lane_ctrl (
   input  rsz_pkg::settings_t   pending,
   input  logic                 update_req,
   output logic                 update_ack,
+  output logic                 reload,
   input  logic                 clear_req,
   input  rsz_pkg::events_t     clear_mask,
   output rsz_pkg::events_t     sticky,
@@ -49,6 +50,8 @@ module rsz_lane_ctrl (
   input  logic                 pack_done,
   input  logic                 pack_overflow,
   input  logic                 pack_skipped,
+  input  logic                 pack_closed,
+  input  logic                 pack_closed_parity,
   input  logic [6:0]           unit_busy,
   output logic                 root_enable
 );
@@ -80,7 +83,6 @@ module rsz_lane_ctrl (
   logic        front_active;
   logic        tensor_parity;
   logic [4:0]  beats_since_start;
-  logic        reload;
   logic        clear_seen;
   logic [4:0]  token_timer;
   window_t     window_state;
@@ -145,9 +147,14 @@ module rsz_lane_ctrl (
   assign front_open = front_active & ~front_end;
 
   // Frame start decision
+  // A shortfall in this cycle or a token on its way to the packer belongs to the latest tensor.
+  // Whether that tensor owes bytes is known only at the packer, so it skips the frame start
+  // unless the packer has already closed the tensor: queued its last word or cancelled it. A
+  // closed tensor owes nothing, and the start then drops its token, which the packer would ignore.
   logic token_pending;
   logic shortfall;
   logic short_frame_event;
+  logic latest_closed;
   logic frame_skip;
   logic tensor_start;
   logic skip_event;
@@ -155,7 +162,8 @@ module rsz_lane_ctrl (
   assign token_pending = (token_timer != 5'd0) | token_valid;
   assign shortfall = short_line | beyond_event | bist_event;
   assign short_frame_event = frame_start & front_open;
-  assign frame_skip = front_open | shortfall | token_pending | pack_padding | ~beats_settled;
+  assign latest_closed = pack_closed & (pack_closed_parity == tensor_parity);
+  assign frame_skip = front_open | pack_padding | ~beats_settled | ((shortfall | token_pending) & ~latest_closed);
   assign tensor_start = frame_start & start_enable & ~frame_skip;
   assign skip_event = frame_start & start_enable & frame_skip;
 
@@ -444,16 +452,25 @@ module rsz_lane_ctrl (
 
   assign token_early = (token_timer != 5'd0) & (token_timer <= 5'(BIST_TOKEN_DELAY));
 
-  // Shortfall token, at most one in flight because a pending token skips every frame start
+  // Shortfall token, at most one in flight: a frame start with a token pending or a shortfall is
+  // skipped unless the latest tensor is closed, and then the start drops its tokens, including
+  // one raised in the start cycle, which belongs to that tensor. Otherwise the start cycle can
+  // raise only a BIST token for the tail of the latest tensor, which loads as usual.
+  logic token_drop;
+
+  assign token_drop = tensor_start & latest_closed;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       token_timer <= '0;
       token_valid <= 1'b0;
       token_parity <= 1'b0;
     end else begin
-      // A BIST token takes the place of a pending token that would leave later.
-      // Every pixel read before BIST still reaches the packer ahead of it.
-      if (bist_token & ~token_early) begin
+      if (token_drop) begin
+        token_timer <= '0;
+      end else if (bist_token & ~token_early) begin
+        // A BIST token takes the place of a pending token that would leave later.
+        // Every pixel read before BIST still reaches the packer ahead of it.
         token_timer <= 5'(BIST_TOKEN_DELAY);
         token_parity <= tensor_parity;
       end else if (bist_token) begin
@@ -467,7 +484,7 @@ module rsz_lane_ctrl (
       end else if (token_timer != 5'd0) begin
         token_timer <= token_timer - 5'd1;
       end
-      token_valid <= (token_timer == 5'd1);
+      token_valid <= (token_timer == 5'd1) & ~token_drop;
     end
   end
 
@@ -480,7 +497,8 @@ module rsz_lane_ctrl (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The register file reads the reload flag as part of the pending level, so it resets through D
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       reload <= 1'b1;
     end else if (!fabric_rst_n) begin

@@ -29,6 +29,8 @@ module rsz_pack (
   output logic                 done,
   output logic                 overflow,
   output logic                 skipped,
+  output logic                 closed,
+  output logic                 closed_parity,
 
   // FIFO head
   output logic                 fifo_valid,
@@ -342,6 +344,10 @@ module rsz_pack (
   assign overflow = lost;
   assign skipped  = final_step.cancel;
   assign padding  = mode == PADDING;
+
+  // The tensor of closed_parity has queued its last word or was cancelled, so it owes no byte
+  assign closed        = ignore;
+  assign closed_parity = ignore_parity;
   assign busy     = (mode != IDLE) | fifo_valid;
 
 endmodule

@@ -7,7 +7,8 @@ module rsz_regfile #(
   parameter int LANES = 3
 ) (
   input  logic                        clk,
-  // Output registers reset through D and the others on the reset pin
+  // Output registers reset through D, the others on the reset pin, and the readies and valids at
+  // the port are low whenever the reset is
   /* verilator lint_off SYNCASYNCNET */
   input  logic                        rst_n,
   /* verilator lint_on SYNCASYNCNET */
@@ -40,6 +41,7 @@ module rsz_regfile #(
   output rsz_pkg::settings_t [LANES-1:0] pending,
   output logic [LANES-1:0]            update_req,
   input  logic [LANES-1:0]            update_ack,
+  input  logic [LANES-1:0]            reload,
   output logic [LANES-1:0]            clear_req,
   output rsz_pkg::events_t [LANES-1:0] clear_mask,
   input  rsz_pkg::events_t [LANES-1:0] sticky,
@@ -147,6 +149,20 @@ module rsz_regfile #(
     return merged;
   endfunction
 
+  // Handshake registers of the port. Each takes the reset one edge after the registers on the
+  // reset pin, so the port is gated by the reset itself and closes on the edge where they do.
+  logic awready;
+  logic wready;
+  logic bvalid;
+  logic arready;
+  logic rvalid;
+
+  assign s_axil_awready = awready & rst_n;
+  assign s_axil_wready  = wready & rst_n;
+  assign s_axil_bvalid  = bvalid & rst_n;
+  assign s_axil_arready = arready & rst_n;
+  assign s_axil_rvalid  = rvalid & rst_n;
+
   // Write address and data
   // Both are registered before the write acts, so the die-wide decode to the lanes' settings
   // registers starts from flops and not from the port's input budget.
@@ -167,7 +183,7 @@ module rsz_regfile #(
   assign write_fire        = address_held & data_held;
   assign address_held_next = address_taken | (address_held & !write_fire);
   assign data_held_next    = data_taken | (data_held & !write_fire);
-  assign response_next     = write_fire | (s_axil_bvalid & !s_axil_bready);
+  assign response_next     = write_fire | (bvalid & !s_axil_bready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -195,13 +211,13 @@ module rsz_regfile #(
   // Write response and readies, low for at least one cycle after every write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s_axil_awready <= 1'b0;
-      s_axil_wready  <= 1'b0;
-      s_axil_bvalid  <= 1'b0;
+      awready <= 1'b0;
+      wready  <= 1'b0;
+      bvalid  <= 1'b0;
     end else begin
-      s_axil_awready <= !response_next & !address_held_next;
-      s_axil_wready  <= !response_next & !data_held_next;
-      s_axil_bvalid  <= response_next;
+      awready <= !response_next & !address_held_next;
+      wready  <= !response_next & !data_held_next;
+      bvalid  <= response_next;
     end
   end
 
@@ -217,7 +233,7 @@ module rsz_regfile #(
   logic [31:0] read_word;
 
   assign read_fire          = s_axil_arvalid & s_axil_arready;
-  assign read_response_next = read_pending | (s_axil_rvalid & !s_axil_rready);
+  assign read_response_next = read_pending | (rvalid & !s_axil_rready);
 
   always_ff @(posedge clk) begin
     if (read_fire) begin
@@ -425,7 +441,9 @@ module rsz_regfile #(
       end
     end
 
-    assign update_pending   = (request != update_ack[lane]) | update_second;
+    // The lane's reload flag, set by every reset, makes the next frame start copy the pending bank
+    // as an update does, so it counts as pending too
+    assign update_pending   = (request != update_ack[lane]) | update_second | reload[lane];
     assign pending[lane]    = pending_bank;
     assign update_req[lane] = request;
 
@@ -514,14 +532,14 @@ module rsz_regfile #(
   // Read response
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_pending   <= 1'b0;
-      s_axil_arready <= 1'b0;
-      s_axil_rvalid  <= 1'b0;
-      s_axil_rdata   <= '0;
+      read_pending <= 1'b0;
+      arready      <= 1'b0;
+      rvalid       <= 1'b0;
+      s_axil_rdata <= '0;
     end else begin
-      read_pending   <= read_fire;
-      s_axil_arready <= !read_response_next & !read_fire;
-      s_axil_rvalid  <= read_response_next;
+      read_pending <= read_fire;
+      arready      <= !read_response_next & !read_fire;
+      rvalid       <= read_response_next;
       if (read_pending) begin
         s_axil_rdata <= read_word;
       end

@@ -1345,6 +1345,96 @@ module pompano_rsz_tb;
                      $sformatf("core resets at the first pixel of lane %0d", lane));
   endtask
 
+  // A core reset with a DMA word waiting and an ISP beat offered in every cycle, then a fabric
+  // reset with a write and a read raised after its first edge, readies high. Edge n is the first
+  // to see the reset low. Every port must be shut from edge n+2, with the logic behind it (the
+  // window checks), so no transfer is taken there and lost, and the access waits for the end of
+  // the reset and is answered (interface, Resets).
+  task automatic reset_ports_closed();
+    longint first_low;
+    logic [31:0] data;
+    logic [31:0] tensors;
+    begin_pass(0, 0);
+    align_stream(0);
+    first_low = frame_edge(1) + 300;
+    fork
+      play(0, 1, 0);
+      begin
+        wait_edge(first_low - 24);
+        u_sink.stall = 1'b1;
+        wait_edge(first_low - 1);
+        if (!m_axis_tvalid) error("reset with a word waiting: no DMA word waits at the reset");
+        if (!s_axis_tvalid) error("reset with a word waiting: no ISP beat is offered at the reset");
+        wait_edge(first_low + 1);
+        u_sink.stall = 1'b0;
+      end
+      reset_pulse(1'b1, 1'b0, first_low, 4);
+    join
+    wait_cycles(1000);
+    plan_core_reset(frame_line.size(), first_low, first_low + 4);
+    check_plan("core reset with a word waiting");
+
+    first_low = first_fabric_edge_after(core_edge + 8);
+    fork
+      reset_pulse(1'b0, 1'b1, first_low, 8);
+      begin
+        wait_edge(first_low + 2);
+        fork
+          write_register(lane_address(0, CROP), 32'h0042_0024);
+          begin
+            read_register(lane_address(LANES - 1, RATIO), data);
+            if (data != settings_default(RATIO)) begin
+              error($sformatf("read raised in a fabric reset: RATIO reads %08h", data));
+            end
+          end
+        join
+      end
+    join
+    expect_register(lane_address(0, CROP), 32'h0042_0024, "write raised in a fabric reset");
+    read_status(0, data, tensors);
+  endtask
+
+  // UPDATE[0] and STATUS[17] read 1 from every reset until the next frame start copies the
+  // pending bank, whether an odd or an even number of updates came before the reset (interface,
+  // Resets and Registers)
+  task automatic expect_pending_level(input bit pending, input string what);
+    logic [31:0] status;
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_register(lane_address(lane, UPDATE), 32'(pending), $sformatf("%s: UPDATE", what));
+      read_register(lane_address(lane, STATUS), status);
+      if (status[STATUS_PENDING] != pending) begin
+        error($sformatf("%s: lane %0d STATUS %08h, update pending should be %0d", what, lane, status, pending));
+      end
+    end
+  endtask
+
+  task automatic copy_at_frame_start();
+    align_stream(0);
+    play(0, 1, frame_line[1]);
+    wait_cycles(2000);
+  endtask
+
+  task automatic reset_pending_level();
+    begin_pass(0, 0);
+    expect_pending_level(1'b1, "after both resets");
+    copy_at_frame_start();
+    expect_pending_level(1'b0, "after the copy");
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int updates = 1; updates <= 2; updates++) begin
+        string what;
+        what = $sformatf("%s reset after %0d updates", kind == 0 ? "core" : "fabric", updates);
+        for (int i = 0; i < updates; i++) write_register(lane_address(0, UPDATE), 32'h1);
+        expect_register(lane_address(0, UPDATE), 32'h1, {what, ", before it: UPDATE"});
+        reset_pulse(kind == 0, kind == 1, core_edge + 4, kind == 0 ? 4 : 8);
+        wait_cycles(10);
+        expect_pending_level(1'b1, what);
+        copy_at_frame_start();
+        expect_pending_level(1'b0, {what, ", after the copy"});
+        if (kind == 1) apply_initial_writes(0);
+      end
+    end
+  endtask
+
   task automatic run_resets();
     logic [31:0] random;
     load_case(0, "pair_a");
@@ -1356,6 +1446,8 @@ module pompano_rsz_tb;
     reset_sweep_rows(12);
     for (int lane = 0; lane < LANES; lane++) reset_sweep_first_pixel(lane, 20);
     reset_fabric_mid_traffic();
+    reset_ports_closed();
+    reset_pending_level();
     random = 32'h2545_F491;
     for (int i = 0; i < 2; i++) begin
       random = random ^ (random << 13);
@@ -2300,8 +2392,9 @@ module pompano_rsz_tb;
     expect_register(ADDRESS_LANES, 32'(LANES), "LANES");
     check_defaults("reset values");
     for (int lane = 0; lane < LANES; lane++) begin
-      expect_register(lane_address(lane, UPDATE), 32'h0, "UPDATE after reset");
-      expect_register(lane_address(lane, STATUS), 32'h0, "STATUS after reset");
+      // The reset's reload is pending until the next frame start
+      expect_register(lane_address(lane, UPDATE), 32'h1, "UPDATE after reset");
+      expect_register(lane_address(lane, STATUS), 32'h1 << STATUS_PENDING, "STATUS after reset");
       expect_register(lane_address(lane, TENSORS), 32'h0, "TENSORS after reset");
     end
     values = '{32'h008, 32'h0FC, 32'h1FC, 32'h800, 32'hFFC};
@@ -2460,7 +2553,19 @@ module pompano_rsz_tb;
       error($sformatf("read taken one edge after a write returns %08h, expected the new %08h", data, 32'h0555_0666));
     end
 
-    // An update stays pending until a frame start
+    // The reset's reload is copied at the first frame start, then an update stays pending until
+    // the next one
+    stream_length = 64;
+    frame_line.delete();
+    frame_line.push_back(0);
+    for (int i = 0; i < 64; i++) stream_lines[i] = {1'b1, i == 0, i % 4 == 3, 48'(i * 32'h0101_0101)};
+    write_count[0] = 0;
+    align_stream(0);
+    play(0, 1, 0);
+    wait_cycles(40);
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_register(lane_address(lane, UPDATE), 32'h0, "UPDATE after the reload's copy");
+    end
     write_register(lane_address(LANES - 1, CONTROL), 32'h0);
     write_register(lane_address(LANES - 1, UPDATE), 32'h0);
     expect_register(lane_address(LANES - 1, UPDATE), 32'h0, "UPDATE after a write of 0");
@@ -2469,11 +2574,6 @@ module pompano_rsz_tb;
     read_register(lane_address(LANES - 1, STATUS), data);
     if (!data[STATUS_PENDING]) error("STATUS does not show the pending update");
     expect_register(lane_address(0, UPDATE), 32'h0, "UPDATE of another lane");
-    stream_length = 64;
-    frame_line.delete();
-    frame_line.push_back(0);
-    for (int i = 0; i < 64; i++) stream_lines[i] = {1'b1, i == 0, i % 4 == 3, 48'(i * 32'h0101_0101)};
-    write_count[0] = 0;
     align_stream(0);
     play(0, 1, 0);
     wait_cycles(40);
@@ -2608,8 +2708,9 @@ module pompano_rsz_tb;
         run_case("extremes", 0);
       end
       "shortfall": begin
-        watchdog_edges += 40_000;
+        watchdog_edges += 80_000;
         run_case("shortfall", 0);
+        run_case("skipgap", 0);
         run_beyond_back_to_back();
       end
       "update": begin

@@ -14,10 +14,11 @@ module rsz_tb_reset_window (
     if (samples[2] == 1'b0) acted = 1'b1;
   end
 
-  // With n and m the first edges that see the reset low and high again, edges n+3 to m+2
-  // are blocked: two synchronizer stages, then the port register.
+  // With n and m the first edges that see the reset low and high again, edges n+2 to m+2
+  // are blocked: the port closes with the logic behind it, two synchronizer stages after the
+  // input falls, and opens after the two stages and the port register.
   function automatic bit blocked();
-    return samples[2] == 1'b0;
+    return samples[1] == 1'b0 || samples[2] == 1'b0;
   endfunction
 
   // Ports must be out of reset by the next edge, with one edge of slack at either end
