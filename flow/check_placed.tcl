@@ -33,16 +33,41 @@ if {$empty_matches > 0} {
 estimate_parasitics -placement
 check_setup -verbose -unconstrained_endpoints -no_clock > $build/reports/check_setup.rpt
 set report [read [open $build/reports/check_setup.rpt]]
-# check_setup lists the reset synchronizers' first stages, which only the
-# maximum delay of the reset ports bounds, so an endpoint with a timed path counts
+# check_setup lists every unconstrained endpoint under its count, a pin by its
+# instance path and a port by its bare name. It also lists the reset
+# synchronizers' first stages, which only the maximum delay of the reset ports
+# bounds, so an endpoint with a timed path counts as constrained. A listing
+# whose length differs from its count is a report this gate can't read.
 set unconstrained 0
+set counted 0
+set listed 0
+set in_list 0
 foreach line [split $report "\n"] {
-  if {[regexp {^\s+(\S+/\S+)$} $line -> pin]} {
-    if {[llength [find_timing_paths -to [get_pins $pin] -path_delay max]] == 0} {
-      puts "CHECK FAIL: $pin is unconstrained"
+  if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> count]} {
+    incr counted $count
+    set in_list 1
+    continue
+  }
+  if {$in_list && [regexp {^\s+(\S+)$} $line -> name]} {
+    incr listed
+    if {[string first / $name] >= 0} {
+      set endpoint [get_pins -quiet $name]
+    } else {
+      set endpoint [get_ports -quiet $name]
+    }
+    if {[llength $endpoint] == 0} {
+      puts "CHECK FAIL: $name is listed unconstrained and names no pin or port"
+      incr unconstrained
+    } elseif {[llength [find_timing_paths -to $endpoint -path_delay max]] == 0} {
+      puts "CHECK FAIL: $name is unconstrained"
       incr unconstrained
     }
+    continue
   }
+  set in_list 0
+}
+if {$listed != $counted} {
+  utl::error FLW 912 "check_setup counts $counted unconstrained endpoints and lists $listed, see $build/reports/check_setup.rpt."
 }
 if {$unconstrained > 0} {
   utl::error FLW 902 "$unconstrained unconstrained endpoints, see $build/reports/check_setup.rpt."
