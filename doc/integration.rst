@@ -89,7 +89,7 @@ The chip's timing must read these commands with its own SDC. They name the libra
 
 OpenROAD's model writer sets the SDC's derates aside, so ``make views`` shifts each setup and hold arc afterwards by the slack that the derates take from the block at that port, edge and check. The check arcs are shifted rather than a check derate handed over, because each check arc adds a data delay that is derated late to a clock insertion that is derated early, and no one factor fits every port. At slow the setup arc of ``s_axis_tdata[0]`` moves from -1.319 to -1.082 ns (a factor of 0.82), while that of ``s_axil_araddr[4]`` moves from 4.387 to 4.933 ns (1.12). The delay arcs scale exactly with a cell delay derate, so for them the plain commands are the simpler choice.
 
-Used with these commands, the models reproduce the block's own derated port timing within 0.5 ps at slow and 0.4 ps at fast (late and early slack at 233 inputs and 168 outputs, functional mode), and ``make views-check`` fails any timing figure beyond 5 ps. The setup and hold arcs as the writer leaves them are up to 546 ps (slow) and 201 ps (fast) optimistic. These figures come from a views run on the release layout (run record Hand-off views of the first full pass, section Derates in the models). The resets are left out, because their bound is a maximum delay without clock latency, which Liberty can't express.
+Used with these commands, the models reproduce the block's own derated port timing within 0.5 ps at slow and 0.4 ps at fast (late and early slack at 233 inputs and 168 outputs, functional mode), and ``make views-check`` fails any timing figure beyond 5 ps. The setup and hold arcs as the writer leaves them are up to 546 ps (slow) and 201 ps (fast) optimistic. These figures come from a views run on the release layout (run record Hand-off views of the first full pass, section Derates in the models). For the reset pins the models hold a setup arc only, ``rst_core_n`` to ``clk_core`` and ``rst_fabric_n`` to ``clk_fabric``, built from the synchronizer inputs. The chip treats both pins as asynchronous inputs under the 7.5 ns maximum delay that the block's constraints give them, without clock latency.
 
 Test
 ----

@@ -79,7 +79,7 @@ Each lane's tensor is a sequence of words with the lane number in ``m_axis_tdest
 Registers
 ---------
 
-The register file is at ``s_axil_*`` on the fabric clock. Lane ``k`` has its registers at ``0x100*(k+1)``. Every register is 32 bits wide, and bits not listed read 0 and ignore writes. Addresses not listed read 0, writes to them are ignored, and every response is OKAY. ``awprot`` and ``arprot`` are ignored, and ``wstrb`` selects the bytes written.
+The register file is at ``s_axil_*`` on the fabric clock. Lane ``k`` has its registers at ``0x100*(k+1)``. Every register is 32 bits wide, and bits not listed read 0 and ignore writes. Address bits 1:0 are ignored. Addresses not listed read 0, writes to them are ignored, and every response is OKAY. ``awprot`` and ``arprot`` are ignored, and ``wstrb`` selects the bytes written.
 
 Global registers:
 
@@ -184,8 +184,8 @@ Lane registers, at the lane's base. Fields are clamped when written, so that a r
    * - 0x40
      - TENSORS
      - RO
-     - [15:0] tensors completed since the last core reset                    0
-     - 
+     - [15:0] tensors completed since the last core reset, wrapping to 0 after 65,535
+     - 0
 
 The clamps apply to each field on its own. A value below the range is stored as the range's lowest value and one above it as the highest.
 
@@ -203,7 +203,7 @@ Where requests meet:
 Status
 ~~~~~~
 
-The sticky bits are set by the lane's events and cleared by writing 1 to them. ``done`` is set when a tensor's last word is queued and TENSORS counts the same events. ``skipped`` is set for a frame that the lane does not start while enabled, and for a cancelled tensor. An event in the same core cycle as the first core edge of a clear wins, so the bit stays set. A clear never removes an event that happened after the clear's write was accepted. ``busy`` is high while the lane holds any part of a tensor. The status is at most two fabric cycles old when it is read.
+The sticky bits are set by the lane's events and cleared by writing 1 to them. ``done`` is set when a tensor's last word is queued and TENSORS counts the same events. ``skipped`` is set for a frame that the lane does not start while enabled, and for a cancelled tensor. An event in the same core cycle as the first core edge of a clear wins, so the bit stays set. A clear never removes an event that happened after the clear's write was accepted. ``busy`` is high from a tensor's frame start until its window has ended (or a shortfall has ended its input and reached the packer) and its last word is queued. The status is at most two fabric cycles old when it is read.
 
 Access order
 ~~~~~~~~~~~~
@@ -219,7 +219,7 @@ Both clocks must run during either reset.
 reset          minimum length               effect
 ============== ============================ ================================================================================
 rst_core_n     4 clk_core cycles            tensors in flight, lane FIFOs, output register and lane status are cleared, registers kept, reload at the next frame start
-rst_fabric_n   4 clk_fabric cycles          registers return to the reset values above, every lane is disabled from the next frame start, tensors in flight finish as usual
+rst_fabric_n   4 clk_fabric cycles          registers return to the reset values above, lane status and TENSORS are kept, every lane is disabled from the next frame start, tensors in flight finish as usual
 both           4 clk_fabric cycles          as after power-up
 ============== ============================ ================================================================================
 
@@ -230,4 +230,4 @@ BIST
 
 The BIST ports are synchronous to ``clk_core``. Inputs are registered at the pins and once more in each lane before they reach the SRAMs, and ``bist_dout`` is the read capture register of the SRAM that ``bist_sel`` names, registered again at the pins. With the inputs sampled at rising edge ``E``, the SRAM is accessed at ``E+2`` and the read data is on ``bist_dout`` from just after ``E+4`` until the next capture (sample it at ``E+5``). ``bist_sel`` is sampled with the command. A ``bist_sel`` of ``2*LANES`` or above gives 0. A core reset clears the select pipeline, and the capture registers keep their contents through it. After ``rst_core_n`` rises, ``bist_dout`` therefore shows SRAM 0's capture register after the third to the sixth rising edge of ``clk_core``, and from the seventh edge on the capture register that ``bist_sel`` named four edges earlier.
 
-The tester raises ``bist_en`` with every ``bist_men`` low and waits two cycles before the first access, and keeps every ``bist_men`` low for two cycles before it lowers ``bist_en``. The block also holds the SRAMs' ``A_MEN`` low while BIST is enabled and one cycle either side of each change of ``A_BIST_EN``, and ``A_BIST_MEN`` low one cycle either side of each change. BIST works with every lane disabled and needs no register setting. A tensor that is in a lane while BIST is enabled, or starts during BIST, is a shortfall with the ``bist_overlap`` flag.
+The tester raises ``bist_en`` with every ``bist_men`` low and waits two cycles before the first access, and keeps every ``bist_men`` low for two cycles before it lowers ``bist_en``. The block also holds the SRAMs' ``A_MEN`` low while BIST is enabled and one cycle either side of each change of ``A_BIST_EN``, and ``A_BIST_MEN`` low one cycle either side of each change. ``bist_wen`` and ``bist_ren`` together write and return the written data (the macro's write-through). ``rst_core_n`` stays high during a BIST session. BIST works with every lane disabled and needs no register setting. A tensor that is in a lane while BIST is enabled, or starts during BIST, is a shortfall with the ``bist_overlap`` flag.

@@ -67,7 +67,7 @@ A lane starts a tensor at a frame start if it is enabled, unless one of these ho
 
 The last rule bounds the tensors in flight in one lane to two, which is what the double-buffered back-end settings hold (see Lane control). No real frame is that short, since a 1080p line alone is 960 beats.
 
-Whatever shortfall occurs is filled with zero bytes and flagged in the lane's status. A shortfall ends the tensor's input where it is detected. Every output pixel that is complete by then is delivered, and all later bytes of the tensor are zero. The shortfalls are:
+A window is complete, and ends, at the tlast of its last line. Whatever shortfall occurs is filled with zero bytes and flagged in the lane's status. A shortfall ends the tensor's input where it is detected. After a short line or BIST the lane no longer judges the window. Beyond columns ends the tensor's pixels only: the front end runs on to the window's end, so the window is still judged at the next frame start. Every output pixel that is complete by then is delivered, and all later bytes of the tensor are zero. The shortfalls are:
 
 ============= ======================================================= ===============================
 flag          cause                                                   detected
@@ -160,7 +160,7 @@ The two trees are balanced to each other. After clock tree synthesis ``clk_fabri
 Clock trees
 ~~~~~~~~~~~
 
-``clk_core`` reaches about 6,650 flops and the six SRAMs through 90 clock gates. Two of them are the lanes' root gates, with 44 gates and about 2,200 flops below each, and 16 are each lane's control and settings gates. About 690 flops run on the free-running clock. ``clk_fabric`` reaches about 1,270 flops of the register file and has no gate. The trees are built to these targets, measured at the slow corner on the tree's placement estimate and again at global route with the fitted RC:
+``clk_core`` reaches about 6,650 flops and the four SRAMs through 90 clock gates. Two of them are the lanes' root gates, with 44 gates and about 2,200 flops below each, and 16 are each lane's control and settings gates. About 690 flops run on the free-running clock. ``clk_fabric`` reaches about 1,270 flops of the register file and has no gate. The trees are built to these targets, measured at the slow corner on the tree's placement estimate and again at global route with the fitted RC:
 
 =================================== ============================== ==================================
 figure                              ``clk_core``                   ``clk_fabric``

@@ -34,7 +34,7 @@ Figures are from the first release 1.2 pre-release build (d95647e) and its sign-
 | bench, coverage, mutants | pass, 90%, 85% and 70% | 16 of 16 items; lines 100%, branches 98.6%; 26 of 30 and 19 of 20 | sign-off bench, coverage, mutants |
 | gate-level simulation | every run, synthesized and final | pass | sign-off gatesim |
 | equivalence | final to synthesized, and to the RTL | pass | sign-off equiv and rtl |
-| clock-domain crossings | every crossing synchronized | pass | sign-off crossings |
+| clock-domain crossings | each reset enters a two-flop synchronizer; the settings, status and clear transfers between `clk_core` and `clk_fabric` are levels on related clocks with no synchronizer, timed as synchronous | pass, because the two clocks are declared as one source | sign-off crossings |
 | DRC and LVS | kit decks, no waiver | DRC clean (862 rules), LVS clean | sign-off drc and lvs |
 | scan | every chain shifts | 8 chains (1,107 to 1,108 and 639 to 640 flops) | `make scan-shift` |
 | reset | no control output unknown after reset | pass | `make xprop` |
