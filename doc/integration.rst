@@ -55,8 +55,8 @@ The block was closed to these budgets, counted from the mean clock arrival of it
 ports                           external delay, max (min 0)     logic inside the block
 =============================== =============================== =======================================================
 ISP stream inputs               3.4 ns input                    straight to registers
-``s_axis_tready``               3.4 ns output                   from a register
-DMA stream outputs              3.8 ns output                   from registers
+``s_axis_tready``               3.4 ns output                   from a register, gated by the synchronized reset
+DMA stream outputs              3.8 ns output                   from registers, ``m_axis_tvalid`` gated by the reset
 ``m_axis_tready``               3.8 ns input                    the output register and its skid buffer only
 AXI4-Lite inputs and outputs    6.0 ns of 15 ns                 registers and handshake logic
 BIST inputs and ``bist_dout``   3.0 ns                          registers (``bist_en`` also wakes each lane's root gate)

@@ -174,13 +174,13 @@ Lane registers, at the lane's base. Fields are clamped when written, so that a r
    * - 0x38
      - UPDATE
      - RW
-     - write [0] = 1: update; read [0]: update pending
-     - 0
+     - write [0] = 1: update; read [0]: update pending, 1 from an update and from every reset (power-up included) until the frame start that copies the pending bank
+     - 1
    * - 0x3C
      - STATUS
      - RW1C
-     - sticky [0] done, [1] short_frame, [2] short_line, [3] beyond, [4] overflow, [5] skipped, [6] bist_overlap; levels [16] busy, [17] update pending
-     - 0
+     - sticky [0] done, [1] short_frame, [2] short_line, [3] beyond, [4] overflow, [5] skipped, [6] bist_overlap; levels [16] busy, [17] update pending, as UPDATE [0]
+     - [17] 1, others 0
    * - 0x40
      - TENSORS
      - RO
@@ -192,7 +192,7 @@ The clamps apply to each field on its own. A value below the range is stored as 
 Settings update
 ~~~~~~~~~~~~~~~
 
-Software writes the settings (CONTROL to SHIFT) into staging registers, which have no effect on their own. A write of 1 to UPDATE bit 0 moves every staging register into the lane's pending bank in one fabric cycle and marks the update pending. The lane copies the pending bank at the next frame start at which the previous tensor started at least 32 beats earlier, and then clears pending. A frame start at which the copy takes place uses the new settings from its first beat. A tensor already in the lane keeps its own settings until its last word is queued.
+Software writes the settings (CONTROL to SHIFT) into staging registers, which have no effect on their own. A write of 1 to UPDATE bit 0 moves every staging register into the lane's pending bank in one fabric cycle and marks the update pending. The lane copies the pending bank at the next frame start at which the previous tensor started at least 32 beats earlier, and then clears pending. Every reset marks an update pending too (the reload), so that frame start copies the bank, which after a fabric reset holds the reset values. A frame start at which the copy takes place uses the new settings from its first beat. A tensor already in the lane keeps its own settings until its last word is queued.
 
 Where requests meet:
 
@@ -223,7 +223,7 @@ rst_fabric_n   4 clk_fabric cycles          registers return to the reset values
 both           4 clk_fabric cycles          as after power-up
 ============== ============================ ================================================================================
 
-The lengths cover the two-flop synchronizer and the one cycle that the registers reset through their D input need, and a fabric reset of that length is seen by the core's reload logic. A reset takes effect two cycles of its clock after the input falls and ends two cycles after it rises. While the logic behind a port is in reset, the port accepts nothing: ``s_axis_tready``, ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low and ``m_axis_tvalid`` is low. A core reset cuts a tensor that is being delivered, so the DMA must drop an unfinished tensor on each TDEST after it. A fabric reset drops every AXI4-Lite access that was taken and not yet answered, and its response. The first transfer after a reset is accepted at the fourth rising edge of the clock after the reset input rises, at the earliest (two synchronizer stages, then the ready register).
+The lengths cover the two-flop synchronizer and the one cycle that the registers reset through their D input need, and a fabric reset of that length is seen by the core's reload logic. A reset takes effect two cycles of its clock after the input falls and ends two cycles after it rises. While the logic behind a port is in reset, the port accepts nothing: ``s_axis_tready``, ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low and ``m_axis_tvalid`` is low. They fall just after the second rising edge that sees the input low, together with the logic behind them, so no transfer is taken from the third such edge on, and ``s_axil_bvalid`` and ``s_axil_rvalid`` fall with them. A core reset cuts a tensor that is being delivered, so the DMA must drop an unfinished tensor on each TDEST after it. A fabric reset drops every AXI4-Lite access that was taken and not yet answered, and its response. The first transfer after a reset is accepted at the fourth rising edge of the clock after the reset input rises, at the earliest (two synchronizer stages, then the ready register).
 
 BIST
 ----

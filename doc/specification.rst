@@ -62,7 +62,7 @@ A tensor holds exactly ``W*H*3`` bytes, row-major, with R, G and B per pixel, pa
 A lane starts a tensor at a frame start if it is enabled, unless one of these holds, in which case the frame is skipped and flagged:
 
 - the previous tensor's window is not complete (that tensor becomes a short frame),
-- the lane still owes padding for a previous tensor,
+- the lane still owes padding for a previous tensor: a tensor whose input a shortfall has ended counts as owing padding until the packer has queued its last word or cancelled it (see Lane control),
 - the previous tensor started fewer than 32 accepted beats earlier.
 
 The last rule bounds the tensors in flight in one lane to two, which is what the double-buffered back-end settings hold (see Lane control). No real frame is that short, since a 1080p line alone is 960 beats.
@@ -103,9 +103,9 @@ Settings are held in three places:
 
 Every pixel and shortfall carries the parity of its tensor, so the interpolator, normalizer and packer use the right bank even when the tail of one tensor and the head of the next are in the back end together.
 
-At a frame start, if an update is pending (request differs from acknowledge, or the reload flag is set) and the previous tensor started at least 32 beats earlier, the pending bank is copied into the front and applied back settings and the acknowledge is set equal to the request. The copy takes place whether the frame then starts a tensor or is skipped.
+At a frame start, if an update is pending (request differs from acknowledge, or the reload flag is set) and the previous tensor started at least 32 beats earlier, the pending bank is copied into the front and applied back settings and the acknowledge is set equal to the request. The copy takes place whether the frame then starts a tensor or is skipped. The register file reads the same condition, the reload flag included, as the pending level of UPDATE and STATUS, so the flag resets through its D input like the other registers that the fabric domain reads.
 
-Shortfalls that lane control detects (short frame, short line, beyond rows) travel to the packer as a token through a delay line one cycle longer than the longest path from the lane beat to the packer. Every pixel that was complete before the shortfall therefore reaches the packer first.
+Shortfalls that lane control detects (short frame, short line, beyond rows) travel to the packer as a token through a delay line one cycle longer than the longest path from the lane beat to the packer. Every pixel that was complete before the shortfall therefore reaches the packer first. Whether the tensor owes any byte is known only at the packer, so a frame start that meets a shortfall in its own cycle or a token on its way is skipped unless the packer has already closed the latest tensor, by queuing its last word or cancelling it. A closed tensor owes nothing, and the frame start that then starts a tensor drops its token, which the packer would ignore and which could otherwise reach the packer behind the new tensor's first pixel. One token is therefore in flight at a time. A tensor whose last pixel is still on its way to the packer at the frame start counts as owing padding.
 
 The BIST token takes a shorter path, because pixels whose SRAM access BIST blocked would otherwise reach the packer ahead of it with stale read data. It is loaded on the first edge at which BIST blocks an SRAM access and leaves 10 cycles later, which is the path from a row-buffer read to the packer. It therefore reaches the packer in the same cycle as the pixel of the first blocked read, and the packer applies a token ahead of a pixel of the same cycle. A read slot reaches the packer through 11 register stages (3 in the row buffer up to ``row_valid``, 2 in each interpolator and 4 in the normalizer), and the token's load edge counts as the first. The delay is derived from these counts in ``rsz_pkg``, and each unit asserts its own count in simulation, so a stage added or removed without a new count stops the bench. Lane control raises this token when BIST reaches the lane while a tensor is in it, and when a tensor starts during BIST. A tensor is in the lane while its front end is active, while a token is pending, or while any unit holds part of it (prescaler, accumulator, row buffer, either interpolator, normalizer, packer or lane FIFO). A BIST token takes the place of a pending token that would leave later, and a pending token that leaves sooner is kept, so a second BIST start cannot hold back the first one's token. ``bist_overlap`` is set in every cycle of BIST in which a tensor is in the lane.
 
@@ -194,7 +194,7 @@ The builder balances each gate's branch against the free-running flops only coar
 
 The SRAM clock lead (R5) uses the same move. Each SRAM clock gate is reconnected up its lane's branch until the SRAM clock leads the flops at the macro's pins by about 0.9 ns at slow, and never past the lane's root gate. The branches are balanced once before the SRAM clocks and once after, because the flops at an SRAM's pins include BIST registers outside the lane's branch, so a later change of the branch would move the lead. A leaf that clocks a port register more than 0.2 ns from its clock's mean is then moved like a gate, and so is any leaf whose registers come more than 0.3 ns after their clock's mean: the builder's trees ignore the SRAMs, and in release 1.2's trials a branch of lane 0's settings banks south of lane 0's column-sum SRAM hung from a ``clk_fabric`` node north of it and came 0.5 ns late (Clock trees run record, trials N3 and N4). The fabric balance (R6) comes last, as a chain of buffers at the ``clk_fabric`` port, each legalized before its delay is measured.
 
-``rst_core_n`` and ``rst_fabric_n`` are active low. Each passes through a two-flop synchronizer in its own domain, for assertion as well as release. Registers that the other domain or an output port reads are reset through their D input on the ungated clock, with the flop's reset pin inactive, so that clearing them is an ordinary timed path. Other registers use the synchronized reset on their reset pins. Both clocks run during reset.
+``rst_core_n`` and ``rst_fabric_n`` are active low. Each passes through a two-flop synchronizer in its own domain, for assertion as well as release. Registers that the other domain or an output port reads are reset through their D input on the ungated clock, with the flop's reset pin inactive, so that clearing them is an ordinary timed path. Other registers use the synchronized reset on their reset pins. A register reset through D clears one edge after those, so each handshake port (``s_axis_tready``, ``m_axis_tvalid``, and the AXI4-Lite readies and valids) is its register ANDed with the synchronized reset. The port then falls with the logic behind it, just after the second edge that sees the input low, and the AND is a timed path from the synchronizer's second stage to the port. At the release the port register still opens the port one edge after the logic behind it. Both clocks run during reset.
 
 - A core reset alone drops every tensor in flight and the lane status, and keeps the registers. It sets each lane's reload flag, so the next frame start copies the registers' settings again.
 - A fabric reset alone returns the registers to their defaults, which disable every lane. The core samples the synchronized fabric reset as a level and sets each lane's reload flag, so the next frame start copies the defaults whatever the handshake flags were. A tensor already in the lane finishes or becomes a short frame as usual.
@@ -244,7 +244,7 @@ Signals use Metal1 to Metal5. The power grid uses Metal1 rails, horizontal Metal
 Budgets
 -------
 
-Timing at the slow corner (1.08 V, 125 C) has 7.5 ns minus 0.23 ns of uncertainty, with 5% OCV. The SRAM read, from ``A_CLK`` through ``A_DOUT`` into the capture register, takes 5.3 to 5.6 ns. With the capture register at the pin and the early SRAM clock it keeps about 2.2 ns. Port paths keep their logic shallow. ISP inputs (3.4 ns) and BIST inputs (3.0 ns) go straight to registers, ``s_axis_tready`` and every DMA output leave from registers, and ``m_axis_tready`` (3.8 ns) feeds only the output register and its skid buffer. The AXI4-Lite ports have 6.0 ns of the 15 ns period. Any path of over about 4.5 ns of logic is pipelined in the RTL. The normalizer's 25 x 10 multiplier gets two stages and its rounding shift one.
+Timing at the slow corner (1.08 V, 125 C) has 7.5 ns minus 0.23 ns of uncertainty, with 5% OCV. The SRAM read, from ``A_CLK`` through ``A_DOUT`` into the capture register, takes 5.3 to 5.6 ns. With the capture register at the pin and the early SRAM clock it keeps about 2.2 ns. Port paths keep their logic shallow. ISP inputs (3.4 ns) and BIST inputs (3.0 ns) go straight to registers, ``s_axis_tready`` and every DMA output leave from registers (the handshake ports through an AND with the synchronized reset), and ``m_axis_tready`` (3.8 ns) feeds only the output register and its skid buffer. The AXI4-Lite ports have 6.0 ns of the 15 ns period. Any path of over about 4.5 ns of logic is pipelined in the RTL. The normalizer's 25 x 10 multiplier gets two stages and its rounding shift one.
 
 Area was estimated before the first synthesis, for three lanes:
 
