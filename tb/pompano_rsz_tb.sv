@@ -1422,7 +1422,8 @@ module pompano_rsz_tb;
     for (int kind = 0; kind < 2; kind++) begin
       for (int updates = 1; updates <= 2; updates++) begin
         string what;
-        what = $sformatf("%s reset after %0d updates", kind == 0 ? "core" : "fabric", updates);
+        if (kind == 0) what = $sformatf("core reset after %0d updates", updates);
+        else what = $sformatf("fabric reset after %0d updates", updates);
         for (int i = 0; i < updates; i++) write_register(lane_address(0, UPDATE), 32'h1);
         expect_register(lane_address(0, UPDATE), 32'h1, {what, ", before it: UPDATE"});
         reset_pulse(kind == 0, kind == 1, core_edge + 4, kind == 0 ? 4 : 8);
