@@ -185,6 +185,15 @@ views:
 views-update: views
 	cp $(VIEWS)/pompano_rsz.lef $(VIEWS)/pompano_rsz_slow.lib $(VIEWS)/pompano_rsz_fast.lib views/
 
+# Skew allowed between the two clock pins, from the worst slack of the paths between the
+# clocks on the routed layout, each corner in a session of its own
+.PHONY: clock-pin-skew
+clock-pin-skew:
+	for corner in $(VIEW_CORNERS); do \
+	  SKEW_CORNER=$$corner $(OPENROAD) flow/clock_pin_skew.tcl -log $(LOGS)/clock_pin_skew_$$corner.log > /dev/null || exit 1; \
+	done
+	cat $(REPORTS)/clock_pin_skew_slow.rpt $(REPORTS)/clock_pin_skew_fast.rpt
+
 # Figures for the integration notes, after views-check
 views-notes:
 	$(PYTHON_EXE) flow/views_notes.py --build $(BUILD) --output $(REPORTS)/integration_figures.rpt
