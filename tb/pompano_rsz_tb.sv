@@ -1353,7 +1353,6 @@ module pompano_rsz_tb;
   task automatic reset_ports_closed();
     longint first_low;
     logic [31:0] data;
-    logic [31:0] tensors;
     begin_pass(0, 0);
     align_stream(0);
     first_low = frame_edge(1) + 300;
@@ -1391,7 +1390,6 @@ module pompano_rsz_tb;
       end
     join
     expect_register(lane_address(0, CROP), 32'h0042_0024, "write raised in a fabric reset");
-    read_status(0, data, tensors);
   endtask
 
   // UPDATE[0] and STATUS[17] read 1 from every reset until the next frame start copies the
