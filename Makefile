@@ -141,7 +141,10 @@ place-gate: $(PLACED)
 	CHECK_ODB=$(PLACED) $(OPENROAD) flow/check_placed.tcl -log $(LOGS)/check_placed.log > /dev/null
 	! CHECK_ODB=$(PLACED) CHECK_SDC=tests/cases/flow_checks/unmatched.sdc $(OPENROAD) flow/check_placed.tcl -log $(LOGS)/check_placed_selftest.log > /dev/null
 	grep -q "FLW-0901" $(LOGS)/check_placed_selftest.log
-	! CHECK_ODB=$(PLACED) CHECK_SDC=tests/cases/flow_checks/unconstrained_port.sdc $(OPENROAD) flow/check_placed.tcl -log $(LOGS)/check_placed_port.log > /dev/null
+	mkdir -p $(BUILD)/objects
+	grep -v "s_axis_tready" constraints/func.sdc > $(BUILD)/objects/unconstrained_port.sdc
+	test $$(grep -c "s_axis_tready" constraints/func.sdc) -eq 2
+	! CHECK_ODB=$(PLACED) CHECK_SDC=$(BUILD)/objects/unconstrained_port.sdc $(OPENROAD) flow/check_placed.tcl -log $(LOGS)/check_placed_port.log > /dev/null
 	grep -q "FLW-0902" $(LOGS)/check_placed_port.log
 	grep -q "CHECK FAIL: s_axis_tready is unconstrained" $(LOGS)/check_placed_port.log
 	@echo "place-gate: passes, and fails on a constraint that matches nothing and on an output port without a delay"
