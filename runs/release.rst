@@ -1,6 +1,35 @@
 Release build
 =============
 
+Release 1.2 pre-release, fourth build (f2c47d7)
+-----------------------------------------------
+
+The fourth build carries three RTL repairs and one flow check repair (57d0f45 and f2c47d7), each with a test that fails without it. Its layout is ``make signoff`` of f2c47d7 in a fresh clone with an empty build folder, in one invocation at 4 threads a tool, with the flow of 68ee16e; the commits after f2c47d7 change records, bench messages, the place-gate self-test and the new ``make clock-pin-skew``, none of which the build reads.
+
+RTL repairs and their tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- **Ports open into reset.** The port registers reset through D, one edge after the registers on the reset pin, so at the second edge after the reset acted ``s_axis_tready`` and the AXI4-Lite readies still took a transfer that was then lost, and ``m_axis_tvalid`` still sent a word after the FIFOs were cleared. Each handshake port is now its register ANDed with the synchronized reset. The bench's reset window now blocks edges ``n+2`` to ``m+2``, and the resets run adds a core reset with a DMA word waiting and ISP beats offered, and a fabric reset with an access raised after its first edge.
+- **Pending level after a reset.** UPDATE and STATUS bit 17 left out the lane's reload flag, so after a reset they followed the parity of past updates. The register file now reads the reload flag, which resets through D. The resets run reads the level after both resets, after the copy, and after a core reset and a fabric reset that follow one and two updates; the axil run expects it at power-up.
+- **Frames skipped behind a closed tensor.** A shortfall in the frame start's cycle or a token on its way skipped the frame start whether or not the tensor owed a byte. It now skips only while the packer has not closed the latest tensor, and the start drops that tensor's token. Case skipgap (model cases, ``make_cases.py``) sweeps a whole frame 0 to 48 cycles after a short line that comes after both output pixels, and a short frame followed by a frame of 1 to 6 beats and a whole frame; it runs in the shortfall run.
+
+Each repair was taken out of a copy of the new RTL in turn and the bench (Verilator, ``-O0``) run on it:
+
+================================ ===================== ====================================================================================================
+copy of 57d0f45                  run                   outcome
+================================ ===================== ====================================================================================================
+as committed                     all twelve            ``BENCH PASS``
+ports not gated by the reset     resets                ``BENCH FAIL``, 54 errors, first ``s_axis_tready high in core reset`` and ``AXI4-Lite ready high in fabric reset``
+ports not gated by the reset     shortfall+status      ``BENCH FAIL``, 34 errors, the same two
+pending level without reload     resets                ``BENCH FAIL``, 6 errors, ``core reset after 1 updates: UPDATE ... reads 00000000, expected 00000001``
+pending level without reload     backpressure+axil     ``BENCH FAIL``, 4 errors, ``UPDATE after reset ... reads 00000000, expected 00000001``
+old frame-start rule             shortfall+status      ``BENCH FAIL``, 6 errors: skipgap delivered 83 of 110 tensors in each lane
+================================ ===================== ====================================================================================================
+
+On the RTL before the repairs (6772bd0) the new bench fails nine of its twelve runs on the reset window alone; workload, backtoback and overflow pass.
+
+The placed-design gate matched only instance pins in ``check_setup``'s list, so an output port without an output delay passed. On the placement of f2c47d7, with the functional constraints less the two ``s_axis_tready`` lines, ``check_setup`` lists ``s_axis_tready`` and the two reset synchronizer inputs; the gate of 6772bd0 passes (``CHECK PASS``) and the gate of f2c47d7 fails with FLW 902 naming the port. ``unset_output_delay`` leaves the port's output-delay entry in place, so the self-test writes the constraints without those lines (5258933).
+
 Release 1.2 pre-release, third build (68ee16e)
 ----------------------------------------------
 
