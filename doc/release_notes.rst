@@ -59,6 +59,15 @@ None of these has been built to sign-off yet. Their figures come from trials up 
 - Tree and global route: setup repair to margins of 0.4 ns at the tree and 0.2 ns at global route; SRAM clocks and late leaves are always moved up the tree where a node gains; leaves that come early on the global route get delay cells there, routed before the repair; a small hold pass at global route. Before routing, the third build had setup +0.183 ns and hold +0.002 ns, 469 cells moved by the tree stage and 827 hold cells.
 - ``flow/check_detours.tcl`` in the final checks: at most 20 signal nets routed over twice their half-perimeter plus 150 um, none within 0.5 ns of its requirement. The third build has 124 such nets, none within 0.5 ns.
 
+Changes after the third pre-release build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- RTL (57d0f45): ``s_axis_tready``, ``m_axis_tvalid`` and the AXI4-Lite readies and valids are gated by the synchronized reset, so each port closes at the edge where the logic behind it goes into reset, and no beat, word or access is taken there and lost (interface document, section Resets).
+- RTL (57d0f45): UPDATE bit 0 and STATUS bit 17 include the lane's reload flag, so they read 1 from every reset, power-up included, until the frame start that copies the pending bank (interface document, section Registers). The register table's reset values of UPDATE and STATUS change accordingly.
+- RTL (57d0f45): a shortfall or a pending shortfall token skips the next frame start only while the packer has not closed the tensor, so a frame start soon after a short line or a short frame that owes no byte starts a tensor (specification, sections Tensors and Lane control).
+- Placed-design gate (f2c47d7, 5258933): unconstrained output ports count as well as pins, with a self-test on an output port without its delays.
+- ``make clock-pin-skew`` gives the skew allowed between the two clock pins (integration notes, section Clocks and resets).
+
 Release 1.1
 -----------
 

@@ -6,6 +6,22 @@ Release 1.2 pre-release, fourth build (f2c47d7)
 
 The fourth build carries three RTL repairs and one flow check repair (57d0f45 and f2c47d7), each with a test that fails without it. Its layout is ``make signoff`` of f2c47d7 in a fresh clone with an empty build folder, in one invocation at 4 threads a tool, with the flow of 68ee16e; the commits after f2c47d7 change records, bench messages, the place-gate self-test and the new ``make clock-pin-skew``, none of which the build reads.
 
+Stages
+~~~~~~
+
+============================ ========== ============ ============ ============ ==========
+stage                        minutes    setup WNS    setup TNS    hold WNS     overflow
+============================ ========== ============ ============ ============ ==========
+synthesis to placement       6          0.000        0.000        -0.275 ideal
+clock trees and repair       60         +0.402       0.000        +0.035
+global route and repair      4          +0.211       0.000        -0.037       0
+detailed route               90                                                0 DRC
+repair pass 1                53         +0.561       0.000        -0.057
+                                        +0.268       0.000        +0.032
+============================ ========== ============ ============ ============ ==========
+
+Slack is at the slow corner (setup) and the fast corner (hold), with ideal clocks at placement, estimates at the tree and global route, and the stage's own extraction after routing (the repair row gives the pass's input, then its output). The tree stage's minutes include the contention of a CI run and six bench builds beside it. Its hold repair added 913 cells (827 in the third build), and on the global route 29 early leaves took 29 delay cells. The first extraction reads setup 0.35 ns better than the global route. Repair pass 1 (``reports/eco.rpt``) read 43 violations (42 hold endpoints and one capacitance pin, no setup endpoint within its 0.15 ns margin), added 187 hold cells, rerouted 187 nets with one antenna round and no net left over the ratio, and left the one capacitance pin; its own setup figure was 0.229 ns against 0.268 ns on the extraction after it (gap -0.038 ns).
+
 RTL repairs and their tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
