@@ -29,9 +29,18 @@ VDD and VSS are reached on TopMetal1 straps, 20 for each net, 2.20 um wide, runn
 Clocks and resets
 -----------------
 
-``clk_core`` (133 MHz) and ``clk_fabric`` (66.5 MHz) must come from one source, with the fabric's rising edges on every other core rising edge at the pins. Paths between them are timed as synchronous, so the chip tree must deliver both clocks with the same latency to the two pins, within the skew the chip's own timing allows. Inside the block the mean arrival of the fabric registers is balanced to that of the core registers that exchange settings with them (gap -0.062 ns at slow and +0.009 ns at fast). The registers at the ports lie within 0.287 ns of their clock's mean arrival at slow (``clk_core``, 0.176 ns on ``clk_fabric``), which the port budgets below rely on.
+``clk_core`` (133 MHz) and ``clk_fabric`` (66.5 MHz) must come from one source, with the fabric's rising edges on every other core rising edge at the pins. Paths between them (the settings, status and clear transfers) are timed inside the block as synchronous, with both clocks at their pins at the same instant, and the models carry port arcs only, so the chip's own timing cannot see them. The chip tree must therefore deliver the two clocks to their pins within the skew below (``clk_fabric`` late means that it reaches its pin after ``clk_core``), taken from the worst register-to-register setup and hold slack between the clocks on the routed layout of the fourth release 1.2 pre-release build, f2c47d7 (``make clock-pin-skew``). The slacks already include the block's uncertainty and 5% derates.
 
-Insertion delay from each clock pin to its registers, from the extracted timing of the release 1.2 pre-release layout (``make views-notes``):
+====== ================== =================== ============================================================
+corner clk_fabric late by clk_fabric early by limiting paths (worst slack)
+====== ================== =================== ============================================================
+slow   at most 0.391 ns   at most 0.310 ns    core to fabric hold +0.391 ns, fabric to core hold +0.310 ns
+fast   at most 0.171 ns   at most 0.067 ns    core to fabric hold +0.171 ns, fabric to core hold +0.067 ns
+====== ================== =================== ============================================================
+
+The later direction is bounded by hold from ``update_ack`` into the register file's ``request``, before setup from the register file to lane control (+1.462 ns slow, +5.164 ns fast); the earlier one by hold from the pending bank into lane control's settings, before setup from lane status to ``s_axil_rdata`` (+2.047 ns slow, +5.359 ns fast). Inside the block the mean arrival of the fabric registers is balanced to that of the core registers that exchange settings with them (gap -0.062 ns at slow and +0.009 ns at fast). The registers at the ports lie within 0.287 ns of their clock's mean arrival at slow (``clk_core``, 0.176 ns on ``clk_fabric``), which the port budgets below rely on.
+
+Insertion delay from each clock pin to its registers, from the extracted timing of the first release 1.2 pre-release layout, d95647e (``make views-notes``):
 
 =========== ======= ================= =================
 clock       corner  earliest register  latest register
