@@ -18,9 +18,23 @@ global route and repair      4          +0.211       0.000        -0.037       0
 detailed route               90                                                0 DRC
 repair pass 1                53         +0.561       0.000        -0.057
                                         +0.268       0.000        +0.032
+repair pass 2                49         +0.268       0.000        +0.032
+                                        +0.271       0.000        +0.030
+sign-off                     38         +0.271       0.000        +0.030
 ============================ ========== ============ ============ ============ ==========
 
-Slack is at the slow corner (setup) and the fast corner (hold), with ideal clocks at placement, estimates at the tree and global route, and the stage's own extraction after routing (the repair row gives the pass's input, then its output). The tree stage's minutes include the contention of a CI run and six bench builds beside it. Its hold repair added 913 cells (827 in the third build), and on the global route 29 early leaves took 29 delay cells. The first extraction reads setup 0.35 ns better than the global route. Repair pass 1 (``reports/eco.rpt``) read 43 violations (42 hold endpoints and one capacitance pin, no setup endpoint within its 0.15 ns margin), added 187 hold cells, rerouted 187 nets with one antenna round and no net left over the ratio, and left the one capacitance pin; its own setup figure was 0.229 ns against 0.268 ns on the extraction after it (gap -0.038 ns).
+Slack is at the slow corner (setup) and the fast corner (hold), with ideal clocks at placement, estimates at the tree and global route, and the stage's own extraction after routing (the repair row gives the pass's input, then its output). The tree stage's minutes include the contention of a CI run and six bench builds beside it. Its hold repair added 913 cells (827 in the third build), and on the global route 29 early leaves took 29 delay cells. The first extraction reads setup 0.35 ns better than the global route. Repair pass 1 (``reports/eco.rpt``) read 43 violations (42 hold endpoints and one capacitance pin, no setup endpoint within its 0.15 ns margin), added 187 hold cells, rerouted 187 nets with one antenna round and no net left over the ratio, and left the one capacitance pin; its own setup figure was 0.229 ns against 0.268 ns on the extraction after it (gap -0.038 ns). Repair pass 2 (``reports/eco2.rpt``) upsized the 5 registers loaded over 90% of their limit and added 14 cells, rerouted 41 nets with one antenna round, and left no violation (its own setup figure 0.268 ns, 0.271 ns on the extraction after it).
+
+The sign-off (``signoff run --record`` in the build, which rewrote ``runs/signoff.csv``) gave SIGNOFF FAIL with 26 checks passed and failed only on the build's checkout::
+
+    FAIL  rebuilt      0 of 3 items passed: the checkout's views (d95647e's) differ from the build's
+    FAIL  electrical   19 of 20 items passed: nothing fails under the pending row capacitance/*/slow_1p08V_125C
+    FAIL  slack        36 of 37 items passed: nothing fails under the pending row setup/func/slow_1p08V_125C
+    PASS  drc, lvs, antenna, routing, grid, ir, power, clocks, sdc, constrained, bench, gatesim, coverage, mutants, equiv, rtl, ...
+
+Setup slack is +0.271 ns at slow, +1.831 ns at typical and +2.403 ns at fast, and hold +0.099, +0.069 and +0.030 ns. Power on the workload at typical is 38.5 mW, 22.4 mW of it in the clock network (27.1 mW on the first pre-release build); clock slew at typical is 62.9 ps and the port-register skew 0.337 ns. The build's LEF and Liberty models and a pending list of the two own-check misses below are committed with these records, so the build's failures are those of its checkout. No release build of that commit has been run.
+
+The project's own checks on the final layout, run by hand beside the sign-off with the build's scripts: ``check_clocks.tcl`` fails on one ``clk_core`` leaf net of 130.3 um against 120 (``clock_leaf_net25772``) and meets the rest (skew 0.535 ns ``clk_core`` and 0.500 ns ``clk_fabric`` at slow, tree pins 200.3 ps, sink slew 99.1 ps at slow, the R6 gap -0.029 ns, SRAM leads 0.890 to 1.041 ns). ``check_detours.tcl`` counts 86 of 69,174 signal nets over twice their half-perimeter plus 150 um against at most 20 (124 in the third build), two of them, ``gen_lane[0].u_lane.hcol_valid`` and ``_26863_``, on a path with 0.421 ns of setup slack at slow against at least 0.5. By name: 39 buffer or synthesis nets, 17 of lane 1's normalized pixel bus (``norm_bytes``), 21 of lane 0's column-sum bus (``hcol_sum``, ``hcol_col``, ``hcol_line``, ``hcol_valid``), 9 of lane 0's accumulator (``arrival_line``, ``read_slot``, ``held_last``). ``make clock-pin-skew`` on the same layout gives the skew allowed between the clock pins (integration notes, section Clocks and resets): ``clk_fabric`` 0.391 ns late or 0.310 ns early at slow, 0.171 ns late or 0.067 ns early at fast.
 
 RTL repairs and their tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
