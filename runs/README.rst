@@ -412,3 +412,12 @@ Each row is one run of the flow that decided something. CI (``.ci/run`` on a cle
      - 0
      - 
      - accumulators +2.341 / +2.600 ns; clk_core skew 0.614 ns; 478 cells moved over 20 um; 829 hold cells
+   * - fourth pre-release build (``release.rst``)
+     - f2c47d7
+     - detailed route, two repair passes, fill, GDS, sign-off
+     - +0.271
+     - 0.000
+     - +0.030
+     - 0
+     - 0
+     - 72,515 placed cells, 72%; SIGNOFF FAIL on its checkout's views and pending rows only
