@@ -203,7 +203,7 @@ Where requests meet:
 Status
 ~~~~~~
 
-The sticky bits are set by the lane's events and cleared by writing 1 to them. ``done`` is set when a tensor's last word is queued and TENSORS counts the same events. ``skipped`` is set for a frame that the lane does not start while enabled, and for a cancelled tensor. An event in the same core cycle as the first core edge of a clear wins, so the bit stays set. A clear never removes an event that happened after the clear's write was accepted. ``busy`` is high from a tensor's frame start until its window has ended (or a shortfall has ended its input and reached the packer) and its last word is queued. The status is at most two fabric cycles old when it is read.
+The sticky bits are set by the lane's events and cleared by writing 1 to them. ``done`` is set when a tensor's last word is queued and TENSORS counts the same events. ``skipped`` is set for a frame that the lane does not start while enabled, and for a cancelled tensor. An event in the same core cycle as the first core edge of a clear wins, so the bit stays set. A clear never removes an event that happened after the clear's write was accepted. ``busy`` is high from a tensor's frame start until its window has ended (or a shortfall has ended its input and reached the packer) and its last word has left the lane FIFO. The status is at most two fabric cycles old when it is read.
 
 Access order
 ~~~~~~~~~~~~
