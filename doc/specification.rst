@@ -62,7 +62,7 @@ A tensor holds exactly ``W*H*3`` bytes, row-major, with R, G and B per pixel, pa
 A lane starts a tensor at a frame start if it is enabled, unless one of these holds, in which case the frame is skipped and flagged:
 
 - the previous tensor's window is not complete (that tensor becomes a short frame),
-- the lane still owes padding for a previous tensor: a tensor whose input a shortfall has ended counts as owing padding until the packer has queued its last word or cancelled it (see Lane control),
+- the lane still owes padding for a previous tensor, that is, the packer is queuing that tensor's zero words (see Lane control),
 - the previous tensor started fewer than 32 accepted beats earlier.
 
 The last rule bounds the tensors in flight in one lane to two, which is what the double-buffered back-end settings hold (see Lane control). No real frame is that short, since a 1080p line alone is 960 beats.
@@ -105,9 +105,9 @@ Every pixel and shortfall carries the parity of its tensor, so the interpolator,
 
 At a frame start, if an update is pending (request differs from acknowledge, or the reload flag is set) and the previous tensor started at least 32 beats earlier, the pending bank is copied into the front and applied back settings and the acknowledge is set equal to the request. The copy takes place whether the frame then starts a tensor or is skipped. The register file reads the same condition, the reload flag included, as the pending level of UPDATE and STATUS, so the flag resets through its D input like the other registers that the fabric domain reads.
 
-Shortfalls that lane control detects (short frame, short line, beyond rows) travel to the packer as a token through a delay line one cycle longer than the longest path from the lane beat to the packer. Every pixel that was complete before the shortfall therefore reaches the packer first. Whether the tensor owes any byte is known only at the packer, so a frame start that meets a shortfall in its own cycle or a token on its way is skipped unless the packer has already closed the latest tensor, by queuing its last word or cancelling it. A closed tensor owes nothing, and the frame start that then starts a tensor drops its token, which the packer would ignore and which could otherwise reach the packer behind the new tensor's first pixel. One token is therefore in flight at a time. A tensor whose last pixel is still on its way to the packer at the frame start counts as owing padding.
+Shortfalls that lane control detects (short frame, short line, beyond rows) travel to the packer as a token through a delay line one cycle longer than the longest path from the lane beat to the packer. Every pixel that was complete before the shortfall therefore reaches the packer first. Whether the tensor owes any byte is known only at the packer, which turns the tensor to padding when its token arrives before the tensor has queued its last word. A frame start does not wait for the token. The next tensor starts, and if the previous one still owes padding when the next tensor's first pixel or shortfall reaches the packer, the next tensor is cancelled (see Tensors). Two tokens can therefore be on their way, the previous tensor's and the latest tensor's, each with its tensor's parity, and they reach the packer in that order. The packer ignores a token of a tensor that it has closed, by queuing its last word or cancelling it, but only until the next tensor's first item arrives, so lane control drops the previous tensor's token once the packer has closed that tensor.
 
-The BIST token takes a shorter path, because pixels whose SRAM access BIST blocked would otherwise reach the packer ahead of it with stale read data. It is loaded on the first edge at which BIST blocks an SRAM access and leaves 10 cycles later, which is the path from a row-buffer read to the packer. It therefore reaches the packer in the same cycle as the pixel of the first blocked read, and the packer applies a token ahead of a pixel of the same cycle. A read slot reaches the packer through 11 register stages (3 in the row buffer up to ``row_valid``, 2 in each interpolator and 4 in the normalizer), and the token's load edge counts as the first. The delay is derived from these counts in ``rsz_pkg``, and each unit asserts its own count in simulation, so a stage added or removed without a new count stops the bench. Lane control raises this token when BIST reaches the lane while a tensor is in it, and when a tensor starts during BIST. A tensor is in the lane while its front end is active, while a token is pending, or while any unit holds part of it (prescaler, accumulator, row buffer, either interpolator, normalizer, packer or lane FIFO). A BIST token takes the place of a pending token that would leave later, and a pending token that leaves sooner is kept, so a second BIST start cannot hold back the first one's token. ``bist_overlap`` is set in every cycle of BIST in which a tensor is in the lane.
+The BIST token takes a shorter path, because pixels whose SRAM access BIST blocked would otherwise reach the packer ahead of it with stale read data. It is loaded on the first edge at which BIST blocks an SRAM access and leaves 10 cycles later, which is the path from a row-buffer read to the packer. It therefore reaches the packer in the same cycle as the pixel of the first blocked read, and the packer applies a token ahead of a pixel of the same cycle. A read slot reaches the packer through 11 register stages (3 in the row buffer up to ``row_valid``, 2 in each interpolator and 4 in the normalizer), and the token's load edge counts as the first. The delay is derived from these counts in ``rsz_pkg``, and each unit asserts its own count in simulation, so a stage added or removed without a new count stops the bench. Lane control raises this token when BIST reaches the lane while a tensor is in it, and when a tensor starts during BIST. A tensor is in the lane while its front end is active, while a token is pending, or while any unit holds part of it (prescaler, accumulator, row buffer, either interpolator, normalizer, packer or lane FIFO). A token on its way that would leave later than the BIST token, the previous tensor's or the latest tensor's, is moved to the BIST token's time, and one that leaves sooner is kept, so a second BIST start cannot hold back the first one's token. BIST loads a token for the latest tensor only where that tensor has none on its way. Tokens of both tensors that leave in the same cycle reach the packer together, and the packer applies the previous tensor's first. ``bist_overlap`` is set in every cycle of BIST in which a tensor is in the lane.
 
 The lane's root clock gate is open while the lane holds any part of a tensor (the front end active, a valid stage, a partial word, a non-empty FIFO, owed padding), while an update is pending and during BIST. Its enable is a register on the free-running clock, because an enable launched under the gate would miss setup against the early clock at the gate. The register is set a cycle ahead by the events that can raise the condition on the next edge, which are a tensor start, a fabric reset and ``bist_en`` at the pins. An update request on an idle lane opens the gate one edge after lane control sees it, which no lane register needs. Frame detection, the settings copy, status and the busy logic stay on the ungated clock, because the root gate must reopen at a frame start.
 

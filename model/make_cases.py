@@ -431,6 +431,57 @@ def skipgap():
     return case
 
 
+def shortgap():
+    case = Case("shortgap", 0, "Frame starts while the last pixel of a tensor that a short line has ended is on its "
+                "way to the packer, and a second token behind the first.")
+    setup = Setup(crop_x=16, crop_y=1, hratio=11, vratio=1, columns=15, rows=1, out_w=2, out_h=1,
+                  offsets=(0x20000,) * 3, scales=(5,) * 3, shift=12)
+    case.configure(0, setup)
+    case.configure(1, replace(setup, crop_x=18))
+    decisions = ""
+    flags = []
+
+    # line 1 of 40 pixels ends one beat after lane 0's second output pixel, and lane 1's arrives on
+    # its last beat; a whole frame follows 0 to 24 idle cycles after its last beat
+    for gap in range(25):
+        lines = picture(2000 + gap, 200, 2)
+        case.frame([lines[0], lines[1][:40]])
+        case.idle(gap)
+        case.frame(picture(2100 + gap, 200, 3))
+        decisions += "SS"
+        flags += [model.SHORT_LINE, 0]
+
+    # line 1 of 44 to 92 pixels in steps of 6, in shorter frames
+    for length in range(44, 93, 6):
+        for gap in range(0, 25, 3):
+            lines = picture(3000 + 32 * length + gap, 200, 2)
+            case.frame([lines[0][:40], lines[1][:length]])
+            case.idle(gap)
+            lines = picture(4000 + 32 * length + gap, 200, 2)
+            case.frame([lines[0][:40], lines[1]])
+            decisions += "SS"
+            flags += [model.SHORT_LINE, 0]
+
+    # the next tensor's short line 3 beats after its start, with the first tensor's token still on
+    # its way; the frame after it comes within 32 beats of its start, and the one after that starts
+    for gap in range(0, 13, 2):
+        lines = picture(5000 + gap, 200, 2)
+        case.frame([lines[0][:40], lines[1][:40]])
+        case.idle(gap)
+        lines = picture(5100 + gap, 200, 2)
+        case.frame([lines[0][:2], lines[1][:4]])
+        case.idle(100)
+        for index in range(2):
+            lines = picture(5200 + 2 * gap + index, 200, 2)
+            case.frame([lines[0][:40], lines[1]])
+        decisions += "SSkS"
+        flags += [model.SHORT_LINE, model.SHORT_LINE, 0]
+
+    for lane in range(model.LANES):
+        case.expect(lane, decisions, flags)
+    return case
+
+
 def update():
     case = Case("update", 1, "Staging writes without update, updates between frames and the 32-beat rule.")
     base = Setup(hratio=4, vratio=2, crop_x=4, crop_y=2, columns=24, rows=6, out_w=16, out_h=5,
@@ -561,7 +612,7 @@ def check_pair_mixtures():
         pair(f"pair mixture {choice}", setups).run()
 
 
-BUILDERS = (workload, backtoback, narrow, extremes, shortfall, skipgap, update, first, pair_a, pair_b, cancel)
+BUILDERS = (workload, backtoback, narrow, extremes, shortfall, skipgap, shortgap, update, first, pair_a, pair_b, cancel)
 
 
 # Output

@@ -71,21 +71,10 @@ class CaseError(Exception):
 # until the window ends. A short line or a frame start before then flags it, and it owes no
 # padding.
 #
-# A frame start soon after a shortfall of a tensor that owes no padding starts a tensor only
-# once the packer has queued that tensor's last word, which the model does not time. Such a
-# frame start is taken as a start when it comes CLOSE_CYCLES after the tensor's last pixel or
-# TOKEN_CYCLES after the shortfall, and is refused in between.
-#
 # The 32-beat rule counts accepted beats from the beat that started the previous tensor to
 # the frame start beat, so 32 apart is allowed.
 #
 # A step written with an integer part of 0 keeps its fraction and gets integer part 1.
-
-
-# The shortfall token leaves lane control 20 cycles after the shortfall, and a pixel reaches the
-# packer at most 20 cycles after the beat that completes it. Both bounds carry a margin.
-TOKEN_CYCLES = 32
-CLOSE_CYCLES = 30
 
 
 def refuse_late_beyond(tensor, flag):
@@ -370,7 +359,6 @@ class Lane:
         self.tensors = []
         self.previous_start_beat = None
         self.padding_until = None
-        self.closing = None
         self.status = 0
         self.decisions = []
 
@@ -388,14 +376,6 @@ class Lane:
         # owed padding
         if self.padding_until is not None and cycle < self.padding_until:
             raise CaseError(f"lane {self.number} frame start at cycle {cycle} while padding may still be owed")
-
-        # shortfall of a tensor that owes nothing, before the packer may have closed it
-        if self.closing is not None:
-            shortfall_cycle, last_pixel_cycle = self.closing
-            if cycle - shortfall_cycle < TOKEN_CYCLES and cycle - last_pixel_cycle < CLOSE_CYCLES:
-                raise CaseError(f"lane {self.number} frame start at cycle {cycle} before the packer may have "
-                                f"closed the tensor of its shortfall at cycle {shortfall_cycle}")
-            self.closing = None
 
         # previous window
         cut = self.active is not None
@@ -433,9 +413,7 @@ class Lane:
     def end_input(self, tensor):
         self.active = None
         self.status |= tensor.flag
-        if tensor.flag and not tensor.padding_words():
-            self.closing = (tensor.end_cycle, tensor.pixel_cycles[-1])
-        elif tensor.flag:
+        if tensor.flag and tensor.padding_words():
             # Padding waits for room behind a full FIFO and gets one output turn in LANES, one
             # ready cycle in five under policy 1, so we allow that much and 64 cycles of pipeline.
             factor = LANES if self.policy == 0 else 5 * LANES

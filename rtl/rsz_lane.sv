@@ -67,6 +67,7 @@ module rsz_lane (
   back_t [1:0] bank;
   logic        token_valid;
   logic        token_parity;
+  logic        token_pair;
   logic        short_line;
   logic        pixel_beyond;
   logic        pack_padding;
@@ -108,6 +109,7 @@ module rsz_lane (
     .bank          (bank),
     .token_valid   (token_valid),
     .token_parity  (token_parity),
+    .token_pair    (token_pair),
     .short_line    (short_line),
     .pixel_beyond  (pixel_beyond),
     .pack_padding  (pack_padding),
@@ -304,6 +306,7 @@ module rsz_lane (
     .norm_parity  (norm_parity),
     .token_valid  (token_valid),
     .token_parity (token_parity),
+    .token_pair   (token_pair),
     .bank         (bank),
     .padding      (pack_padding),
     .done         (pack_done),

@@ -44,6 +44,7 @@ module rsz_lane_ctrl (
   // shortfalls and unit status
   output logic                 token_valid,
   output logic                 token_parity,
+  output logic                 token_pair,
   input  logic                 short_line,
   input  logic                 pixel_beyond,
   input  logic                 pack_padding,
@@ -84,7 +85,6 @@ module rsz_lane_ctrl (
   logic        tensor_parity;
   logic [4:0]  beats_since_start;
   logic        clear_seen;
-  logic [4:0]  token_timer;
   window_t     window_state;
   logic [11:0] lines_to_window;
   logic [3:0]  group_index;
@@ -147,23 +147,20 @@ module rsz_lane_ctrl (
   assign front_open = front_active & ~front_end;
 
   // Frame start decision
-  // A shortfall in this cycle or a token on its way to the packer belongs to the latest tensor.
-  // Whether that tensor owes bytes is known only at the packer, so it skips the frame start
-  // unless the packer has already closed the tensor: queued its last word or cancelled it. A
-  // closed tensor owes nothing, and the start then drops its token, which the packer would ignore.
+  // A start waits for the latest tensor's window and owed padding, not for its shortfall token.
+  // Whether a tensor cut short owes bytes is known only at the packer, which pads it when its
+  // token arrives and cancels the next tensor if the padding is still owed when that tensor's
+  // first item arrives. The token of a tensor cut short in the start cycle is loaded as usual.
   logic token_pending;
   logic shortfall;
   logic short_frame_event;
-  logic latest_closed;
   logic frame_skip;
   logic tensor_start;
   logic skip_event;
 
-  assign token_pending = (token_timer != 5'd0) | token_valid;
   assign shortfall = short_line | beyond_event | bist_event;
   assign short_frame_event = frame_start & front_open;
-  assign latest_closed = pack_closed & (pack_closed_parity == tensor_parity);
-  assign frame_skip = front_open | pack_padding | ~beats_settled | ((shortfall | token_pending) & ~latest_closed);
+  assign frame_skip = front_open | pack_padding | ~beats_settled;
   assign tensor_start = frame_start & start_enable & ~frame_skip;
   assign skip_event = frame_start & start_enable & frame_skip;
 
@@ -446,45 +443,101 @@ module rsz_lane_ctrl (
   assign tail_busy = token_pending | (|unit_busy);
   assign bist_token = bist_event | (bist_start & tail_busy);
 
-  // A pending token that leaves within the BIST delay is kept. A BIST start
-  // soon after an earlier one must not hold back the earlier BIST token.
-  logic token_early;
+  // Shortfall tokens
+  // A start does not wait for the latest tensor's token, so two tokens can be on their way: one of
+  // the previous tensor and one of the latest, each in a slot of its own with the tensor's parity.
+  // A tensor loads a slot once for its shortfall, and a BIST start moves a token that would leave
+  // after the first spoiled pixel to the BIST delay. Shortfall loads take the full delay and come
+  // in tensor order, so the previous tensor's token leaves first, or in the same cycle when BIST
+  // has moved both, and the packer then applies it first (token_pair).
+  localparam int SLOTS = 2;
 
-  assign token_early = (token_timer != 5'd0) & (token_timer <= 5'(BIST_TOKEN_DELAY));
+  logic [SLOTS-1:0][4:0] slot_timer;
+  logic [SLOTS-1:0]      slot_parity;
+  logic [SLOTS-1:0]      slot_busy;
+  logic [SLOTS-1:0]      slot_latest;
+  logic [SLOTS-1:0]      slot_older;
+  logic [SLOTS-1:0]      slot_early;
+  logic [SLOTS-1:0]      slot_closed;
+  logic [SLOTS-1:0]      slot_fire;
+  logic [SLOTS-1:0]      slot_load;
+  logic                  latest_early;
+  logic                  token_load;
+  logic [4:0]            load_delay;
 
-  // Shortfall token, at most one in flight: a frame start with a token pending or a shortfall is
-  // skipped unless the latest tensor is closed, and then the start drops its tokens, including
-  // one raised in the start cycle, which belongs to that tensor. Otherwise the start cycle can
-  // raise only a BIST token for the tail of the latest tensor, which loads as usual.
-  logic token_drop;
+  for (genvar index = 0; index < SLOTS; index++) begin : gen_slot_state
+    assign slot_busy[index] = slot_timer[index] != 5'd0;
+    assign slot_latest[index] = slot_busy[index] & (slot_parity[index] == tensor_parity);
+    assign slot_older[index] = slot_busy[index] & (slot_parity[index] != tensor_parity);
+    // A token that leaves within the BIST delay goes ahead of every spoiled pixel
+    assign slot_early[index] = slot_busy[index] & (slot_timer[index] <= 5'(BIST_TOKEN_DELAY));
+    // The packer ignores items of a tensor that it has closed only until the next tensor's first
+    // item, so the previous tensor's token is dropped once the packer has closed that tensor
+    assign slot_closed[index] = slot_older[index] & pack_closed & (pack_closed_parity == slot_parity[index]);
+    assign slot_fire[index] = (slot_timer[index] == 5'd1) & ~slot_closed[index];
+  end
 
-  assign token_drop = tensor_start & latest_closed;
+  assign token_pending = (|slot_busy) | token_valid;
+  assign latest_early = |(slot_latest & slot_early);
 
+  // A new token goes to a free slot: a shortfall's, or a BIST token for the latest tensor when it
+  // has no token on its way. A BIST token also covers a shortfall in the same cycle, which can only
+  // be the latest tensor's.
+  assign token_load = bist_token ? ~(|slot_latest) : (short_frame_event | shortfall);
+  assign load_delay = bist_token ? 5'(BIST_TOKEN_DELAY) : 5'(TOKEN_DELAY - 1);
+  assign slot_load[0] = token_load & ~slot_busy[0];
+  assign slot_load[1] = token_load & slot_busy[0];
+
+  for (genvar index = 0; index < SLOTS; index++) begin : gen_slot
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_timer[index] <= '0;
+        slot_parity[index] <= 1'b0;
+      end else begin
+        if (slot_load[index]) begin
+          slot_timer[index] <= load_delay;
+          slot_parity[index] <= tensor_parity;
+        end else if (slot_closed[index]) begin
+          slot_timer[index] <= '0;
+        end else if (bist_token & slot_busy[index] & ~slot_early[index]) begin
+          // Every pixel read before BIST still reaches the packer ahead of the moved token
+          slot_timer[index] <= 5'(BIST_TOKEN_DELAY);
+        end else if (slot_busy[index]) begin
+          slot_timer[index] <= slot_timer[index] - 5'd1;
+        end
+      end
+    end
+  end
+
+  // Leaving tokens, the previous tensor's first
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      token_timer <= '0;
       token_valid <= 1'b0;
       token_parity <= 1'b0;
+      token_pair <= 1'b0;
     end else begin
-      if (token_drop) begin
-        token_timer <= '0;
-      end else if (bist_token & ~token_early) begin
-        // A BIST token takes the place of a pending token that would leave later.
-        // Every pixel read before BIST still reaches the packer ahead of it.
-        token_timer <= 5'(BIST_TOKEN_DELAY);
-        token_parity <= tensor_parity;
-      end else if (bist_token) begin
-        // A token already on its way keeps its count, since the first spoiled
-        // pixel is still the same, and takes the tensor that BIST now cuts short.
-        token_timer <= token_timer - 5'd1;
-        token_parity <= tensor_parity;
-      end else if (short_frame_event | shortfall) begin
-        token_timer <= 5'(TOKEN_DELAY - 1);
-        token_parity <= tensor_parity;
-      end else if (token_timer != 5'd0) begin
-        token_timer <= token_timer - 5'd1;
+      token_valid <= |slot_fire;
+      token_pair <= &slot_fire;
+      if (&slot_fire) begin
+        token_parity <= ~tensor_parity;
+      end else if (slot_fire[0]) begin
+        token_parity <= slot_parity[0];
+      end else if (slot_fire[1]) begin
+        token_parity <= slot_parity[1];
       end
-      token_valid <= (token_timer == 5'd1) & ~token_drop;
+    end
+  end
+
+  // One slot per tensor, two tensors at most, and the previous tensor's token never behind the
+  // latest tensor's
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(token_load && (&slot_busy)));
+      assert (!(token_load && !bist_token && (|slot_latest)));
+      assert (!(tensor_start && (|slot_older)));
+      assert (!((&slot_busy) && (slot_parity[0] == slot_parity[1])));
+      assert (!((&slot_busy) && (slot_older[0] ? slot_timer[0] > slot_timer[1] : slot_timer[1] > slot_timer[0])));
+      assert (!(latest_early && bist_token && (|(slot_older & ~slot_early))));
     end
   end
 

@@ -15,9 +15,10 @@ module rsz_pack (
   input  logic                 norm_beyond,
   input  logic                 norm_parity,
 
-  // shortfalls from lane control
+  // shortfalls from lane control; with token_pair a shortfall of the other parity follows
   input  logic                 token_valid,
   input  logic                 token_parity,
+  input  logic                 token_pair,
 
   // Only the byte count of each bank is used here
   /* verilator lint_off UNUSEDSIGNAL */
@@ -141,9 +142,10 @@ module rsz_pack (
 
   assign room = count != 4'd8;
 
-  // Items in arrival order: a token first, then the pixel and the beyond marker of its slot
+  // Items in arrival order: the tokens first, then the pixel and the beyond marker of its slot
   logic  finishing;
   step_t token_step;
+  step_t pair_step;
   step_t pixel_step;
   step_t final_step;
   logic  accept;
@@ -161,7 +163,8 @@ module rsz_pack (
     current.ignore_parity = ignore_parity;
 
     token_step = token_valid ? apply_shortfall(current, token_parity, finishing) : current;
-    pixel_step = norm_valid ? apply_pixel(token_step, norm_parity, norm_first) : token_step;
+    pair_step = token_pair ? apply_shortfall(token_step, ~token_parity, finishing) : token_step;
+    pixel_step = norm_valid ? apply_pixel(pair_step, norm_parity, norm_first) : pair_step;
     final_step = norm_beyond ? apply_shortfall(pixel_step, norm_parity, finishing) : pixel_step;
   end
 

@@ -2707,9 +2707,10 @@ module pompano_rsz_tb;
         run_case("extremes", 0);
       end
       "shortfall": begin
-        watchdog_edges += 80_000;
+        watchdog_edges += 120_000;
         run_case("shortfall", 0);
         run_case("skipgap", 0);
+        run_case("shortgap", 0);
         run_beyond_back_to_back();
       end
       "update": begin
