@@ -4,10 +4,12 @@ BUILD := build/pompano_rsz
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 RTL_FILES := $(shell cat flow/rtl_files.txt)
-OPENROAD := openroad -no_init -no_splash -threads 4 -exit
-OPENROAD_PYTHON := openroad -python -no_splash -threads 4
+# Every OpenROAD run uses this many threads; the router's results depend on the count
+THREADS := 8
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_PYTHON := openroad -python -no_splash -threads $(THREADS)
 
-export LANES
+export LANES THREADS
 
 .PHONY: synth floorplan channels FORCE
 
@@ -41,7 +43,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/2_3_pins.odb flow/pdn.tcl flow/common.tcl $(w
 
 # Channel check: quick placement and global route, with pictures
 channels: $(BUILD)/2_floorplan.odb flow/channels.tcl flow/common.tcl
-	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads 4 flow/channels.tcl -log $(LOGS)/channels.log
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(THREADS) flow/channels.tcl -log $(LOGS)/channels.log
 
 -include flow/place.mk
 -include flow/route.mk
@@ -261,7 +263,7 @@ views-check:
 # Layout picture of the routed block
 .PHONY: picture
 picture: $(BUILD)/6_final.odb
-	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads 4 -exit flow/picture.tcl -log $(LOGS)/picture.log
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl -log $(LOGS)/picture.log
 
 # Whole sign-off: every stage from a clean build, the sign-off command, and the project's own checks
 .PHONY: signoff

@@ -18,7 +18,7 @@ proc extract_corners {odb name} {
   set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   set spef $build/objects/$name.spef
   file delete $spef
-  exec openroad -no_init -no_splash -threads 4 -exit -log $build/logs/${name}_rcx.log << "
+  exec openroad -no_init -no_splash -threads $::env(THREADS) -exit -log $build/logs/${name}_rcx.log << "
     read_db $odb
     foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
       \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms
