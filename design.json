@@ -70,7 +70,7 @@
       "+test=cancel",
       "+test=bist",
       "+test=bist_overlap+bist_kept",
-      "+test=bist_boundary",
+      "+test=bist_boundary+bist_pair",
       "+test=backpressure+axil"
     ]
   },

@@ -482,6 +482,39 @@ def shortgap():
     return case
 
 
+def dropgap():
+    case = Case("dropgap", 0, "A window that starts at the frame's first pixel, right after a short line of a tensor "
+                "that owes no byte.")
+    setup = Setup(hratio=4, vratio=1, columns=20, rows=1, out_w=2, out_h=1, offsets=(0x8000,) * 3, scales=(5,) * 3,
+                  shift=10)
+    case.configure(0, setup)
+    case.configure(1, replace(setup, hratio=5, columns=16))
+    for gap in range(9):
+        case.frame([picture(7000 + gap, 64, 1)[0]])
+        case.idle(gap)
+        case.frame([picture(7100 + gap, 80, 1)[0]])
+    for lane in range(model.LANES):
+        case.expect(lane, "SS" * 9, [model.SHORT_LINE, 0] * 9)
+    return case
+
+
+def pairgap():
+    case = Case("pairgap", 0, "A frame right after a short line of a tensor that owes no byte, for BIST over both "
+                "tensors' tokens.")
+    setup = Setup(crop_x=16, crop_y=1, hratio=11, vratio=1, columns=15, rows=1, out_w=2, out_h=1,
+                  offsets=(0x20000,) * 3, scales=(5,) * 3, shift=12)
+    case.configure(0, setup)
+    case.configure(1, replace(setup, crop_x=18))
+    case.frame(picture(6000, 200, 3))
+    lines = picture(6001, 200, 2)
+    case.frame([lines[0], lines[1][:40]])
+    for index in range(3):
+        case.frame(picture(6002 + index, 200, 3))
+    for lane in range(model.LANES):
+        case.expect(lane, "SSSSS", [0, model.SHORT_LINE, 0, 0, 0])
+    return case
+
+
 def update():
     case = Case("update", 1, "Staging writes without update, updates between frames and the 32-beat rule.")
     base = Setup(hratio=4, vratio=2, crop_x=4, crop_y=2, columns=24, rows=6, out_w=16, out_h=5,
@@ -612,7 +645,7 @@ def check_pair_mixtures():
         pair(f"pair mixture {choice}", setups).run()
 
 
-BUILDERS = (workload, backtoback, narrow, extremes, shortfall, skipgap, shortgap, update, first, pair_a, pair_b, cancel)
+BUILDERS = (workload, backtoback, narrow, extremes, shortfall, skipgap, shortgap, dropgap, pairgap, update, first, pair_a, pair_b, cancel)
 
 
 # Output

@@ -2264,7 +2264,8 @@ module pompano_rsz_tb;
   // Frame 1 may be cut. With cut_next, frame 2 may be cut or missing, and otherwise BIST
   // comes in the middle of frame 1, which must then be cut.
   task automatic bist_cancel_pass(input longint bist_edge, input int pulse_edges, input int pause_edges,
-                                  input int gap, input bit cut_next, input string what);
+                                  input int gap, input bit cut_next, input string what,
+                                  input logic [31:0] flags = 32'h0);
     int          frames;
     longint      bist_end;
     logic [31:0] status;
@@ -2314,7 +2315,7 @@ module pompano_rsz_tb;
       if (plan_failed[lane]) continue;
       if (!cut_next && plan_cuts[lane] == 0) error($sformatf("%s: lane %0d frame 1 is whole", what, lane));
       read_status(lane, status, tensors);
-      sticky = 32'(1 << STATUS_DONE | 1 << STATUS_BIST_OVERLAP);
+      sticky = 32'(1 << STATUS_DONE | 1 << STATUS_BIST_OVERLAP) | flags;
       if (plan_missing[lane] > 0) sticky[STATUS_SKIPPED] = 1'b1;
       if ((status & STATUS_STICKY) != sticky) begin
         error($sformatf("%s: lane %0d STATUS %02h, expected %02h", what, lane, status & STATUS_STICKY, sticky));
@@ -2359,6 +2360,26 @@ module pompano_rsz_tb;
         bist_cancel_pass(longint'(frame_line[2] + gap + offset), 0, 0, gap, 1'b1,
                          $sformatf("BIST at frame 2 start %0d, %0d idle cycles after frame 1", offset, gap));
       end
+    end
+  endtask
+
+  // BIST sampled at the pins 1 to 9 edges after frame 2's first beat, which follows at once the
+  // short line that ends frame 1. Frame 1 owes no byte and frame 2 has started, so both tensors'
+  // tokens are on their way: frame 1's from the short line, due more than the BIST delay later
+  // in most passes, and frame 2's from BIST. BIST moves the first to the BIST delay as well, so
+  // both leave in the same cycle. Frame 1 may be cut, frame 2 cut or missing, and the frames
+  // after BIST must be exact, with short_line set.
+  task automatic run_bist_pair();
+    load_case(0, "pairgap");
+    if (!one_tensor_per_frame(0) || frame_line.size() < 4) begin
+      error("case pairgap must give one tensor per frame in every lane, over at least 4 frames");
+      return;
+    end
+    zero_tail_bytes = 1'b1;
+    for (int offset = 1; offset <= 9; offset++) begin
+      bist_cancel_pass(longint'(frame_line[2] + offset), 0, 0, 0, 1'b1,
+                       $sformatf("BIST %0d edges after frame 2 starts at once after a short line", offset),
+                       32'(1 << STATUS_SHORT_LINE));
     end
   endtask
 
@@ -2711,6 +2732,7 @@ module pompano_rsz_tb;
         run_case("shortfall", 0);
         run_case("skipgap", 0);
         run_case("shortgap", 0);
+        run_case("dropgap", 0);
         run_beyond_back_to_back();
       end
       "update": begin
@@ -2748,6 +2770,10 @@ module pompano_rsz_tb;
       "bist_boundary": begin
         watchdog_edges += 40_000;
         run_bist_boundary();
+      end
+      "bist_pair": begin
+        watchdog_edges += 40_000;
+        run_bist_pair();
       end
       "backpressure": begin
         watchdog_edges += 120_000;
