@@ -2265,7 +2265,7 @@ module pompano_rsz_tb;
   // comes in the middle of frame 1, which must then be cut.
   task automatic bist_cancel_pass(input longint bist_edge, input int pulse_edges, input int pause_edges,
                                   input int gap, input bit cut_next, input string what,
-                                  input logic [31:0] flags = 32'h0);
+                                  input logic [31:0] flags = 32'h0, input bit whole_allowed = 1'b0);
     int          frames;
     longint      bist_end;
     logic [31:0] status;
@@ -2313,7 +2313,9 @@ module pompano_rsz_tb;
 
     for (int lane = 0; lane < LANES; lane++) begin
       if (plan_failed[lane]) continue;
-      if (!cut_next && plan_cuts[lane] == 0) error($sformatf("%s: lane %0d frame 1 is whole", what, lane));
+      if (!cut_next && !whole_allowed && plan_cuts[lane] == 0) begin
+        error($sformatf("%s: lane %0d frame 1 is whole", what, lane));
+      end
       read_status(lane, status, tensors);
       sticky = 32'(1 << STATUS_DONE | 1 << STATUS_BIST_OVERLAP) | flags;
       if (plan_missing[lane] > 0) sticky[STATUS_SKIPPED] = 1'b1;
@@ -2368,7 +2370,9 @@ module pompano_rsz_tb;
   // tokens are on their way: frame 1's from the short line, due more than the BIST delay later
   // in most passes, and frame 2's from BIST. BIST moves the first to the BIST delay as well, so
   // both leave in the same cycle. Frame 1 may be cut, frame 2 cut or missing, and the frames
-  // after BIST must be exact, with short_line set.
+  // after BIST must be exact, with short_line set. Then BIST 1 to 8 edges after the short line's
+  // last beat, with frame 2 after BIST has ended: frame 1's own token, due more than the BIST delay
+  // later, is moved to the BIST delay and must leave alone, so frame 2 is exact.
   task automatic run_bist_pair();
     load_case(0, "pairgap");
     if (!one_tensor_per_frame(0) || frame_line.size() < 4) begin
@@ -2380,6 +2384,11 @@ module pompano_rsz_tb;
       bist_cancel_pass(longint'(frame_line[2] + offset), 0, 0, 0, 1'b1,
                        $sformatf("BIST %0d edges after frame 2 starts at once after a short line", offset),
                        32'(1 << STATUS_SHORT_LINE));
+    end
+    for (int offset = 1; offset <= 8; offset++) begin
+      bist_cancel_pass(longint'(frame_line[2] + offset), 0, 0, 400, 1'b0,
+                       $sformatf("BIST %0d edges after a short line, frame 2 after BIST", offset),
+                       32'(1 << STATUS_SHORT_LINE), 1'b1);
     end
   endtask
 
@@ -2772,7 +2781,7 @@ module pompano_rsz_tb;
         run_bist_boundary();
       end
       "bist_pair": begin
-        watchdog_edges += 40_000;
+        watchdog_edges += 100_000;
         run_bist_pair();
       end
       "backpressure": begin
