@@ -68,6 +68,14 @@ Changes after the third pre-release build
 - Placed-design gate (f2c47d7, 5258933): unconstrained output ports count as well as pins, with a self-test on an output port without its delays.
 - ``make clock-pin-skew`` gives the skew allowed between the two clock pins (integration notes, section Clocks and resets).
 
+Changes after the fourth pre-release build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- RTL (1c7eafb): a frame start no longer waits for the previous tensor's shortfall token, only for its window, its owed padding and the 32-beat rule. A frame start soon after a short line that left the tensor owing no byte was skipped while the tensor's last pixel was on its way to the packer; it now starts a tensor. Lane control keeps two token slots, the previous tensor's and the latest tensor's, drops the previous one's token once the packer has closed that tensor, and a BIST start moves both to the BIST delay where they would leave later; the packer applies two tokens of one cycle in order (specification, sections Tensors and Lane control).
+- Bench: cases shortgap and dropgap in the shortfall run, and run ``bist_pair`` with ``bist_boundary`` (testbench notes).
+- Interface document, section Status: ``busy`` stays high until the tensor's last word has left the lane FIFO, as the block does.
+- Flow (295de16): the Makefile's OpenROAD runs and the repair passes' extractions use 8 threads (``THREADS``); the stage scripts that source ``flow/common.tcl``, among them the tree, routing and repair passes, and the view scripts keep 4.
+
 Release 1.1
 -----------
 
