@@ -4,9 +4,9 @@ Pompano-RSZ release notes
 Release 1.2 (pre-release)
 -------------------------
 
-Release 1.2 was first built by the flow of commit d95647e with the RTL of commit d1dda9e. That pre-release build, a clean ``make signoff`` of d95647e (``runs/release.rst``), took 2 h 48 min, and its LEF and Liberty models are the committed views. Its release run, a clean ``make signoff`` of the commit that holds those views and the pending list, has not been run, and ``signoff run --release`` has not been run on any build of 1.2.
+Release 1.2 was first built by the flow of commit d95647e with the RTL of commit d1dda9e (``runs/release.rst``). Its fifth pre-release build, a clean ``make signoff`` of 295de16 with the RTL of 1c7eafb, took 4 h 40 min; its LEF and Liberty models are the committed views, and ``signoff run --record`` of 1725bf8, which holds them, on that build gave SIGNOFF PASS. ``signoff run --release`` has not been run on any build of 1.2, so release 1.2 is not made.
 
-**Release 1.2 is not signed off.** The pre-release sign-off gave SIGNOFF FAIL with 25 checks passed. Two of its failures came from its checkout, which still held release 1.1's views and a clock-slew pending row that nothing failed under. The two real misses are below. Release 1.1's own verdict was SIGNOFF FAIL too: one register-bus setup path 0.023 ns short, clock slew at typical of 161 ps on 9 pins, and the release 1.0 views left in its checkout.
+The sign-off command passes on that layout. Three of the project's own checks fail there and are in ``signoff/pending``: the models' early clock-to-output of the seven handshake outputs (up to 1.51 ns later than the block's at slow; integration notes, section Timing views), one clock leaf net of 154.2 um against the tree's own target of 120 um, and 93 routed detours against 20. The sections below give each build's open items as they stood. Release 1.1's own verdict was SIGNOFF FAIL: one register-bus setup path 0.023 ns short, clock slew at typical of 161 ps on 9 pins, and the release 1.0 views left in its checkout.
 
 Changes from 1.1
 ~~~~~~~~~~~~~~~~

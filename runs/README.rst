@@ -421,3 +421,12 @@ Each row is one run of the flow that decided something. CI (``.ci/run`` on a cle
      - 0
      - 0
      - 72,515 placed cells, 72%; SIGNOFF FAIL on its checkout's views and pending rows only
+   * - fifth pre-release build (``release.rst``)
+     - 295de16
+     - detailed route, two repair passes, fill, GDS, sign-off
+     - +0.314
+     - 0.000
+     - +0.038
+     - 0
+     - 0
+     - 71,840 placed cells, 71%; its own sign-off failed on its checkout's views only; SIGNOFF PASS of 1725bf8 on this layout

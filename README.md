@@ -4,42 +4,49 @@ Pompano-RSZ is a multi-ROI crop-and-resize engine for an industrial smart-camera
 
 ![Routed layout](doc/layout.png)
 
-**Status: not signed off.** The RTL of 57d0f45 closes every handshake port with the logic behind it at a reset, reads the pending reload after every reset in UPDATE and STATUS, and starts a tensor at a frame start soon after a shortfall of a tensor that owes no byte (interface document, sections Resets and Registers; specification, sections Tensors and Lane control); the placed-design gate counts unconstrained ports (f2c47d7). The fourth release 1.2 pre-release build, a clean `make signoff` of f2c47d7 (`runs/release.rst`), routed with no DRC and closed setup at +0.271 ns (slow) and hold at +0.030 ns (fast) after two repair passes. Its sign-off gave SIGNOFF FAIL with 26 checks passed, failing only on its checkout: the views it held were the first pre-release build's (rebuilt), and two pending rows of that build had nothing left to fail under (slack, electrical). This commit holds that build's views and a pending list with the two misses of the project's own checks: one `clk_core` leaf net of 130.3 um against 120 (`check_clocks.tcl`), and 86 detour nets against 20, two of them on a path with 0.421 ns of slack against 0.5 (`check_detours.tcl`). A release build of this commit, and `signoff run --release`, have not been run, so release 1.2 is not made. The figures below come from the fourth build where the row names it, and otherwise from the first pre-release build (d95647e). No ECO script or metal patch of an earlier layout is in the tree. Release 1.1 (`doc/release_notes.rst`) was SIGNOFF FAIL with a register-bus setup miss, clock slew at typical and stale views.
+**Status: SIGNOFF PASS on the fifth pre-release layout; release 1.2 not made.** The fifth release 1.2 pre-release build is a clean `make signoff` of 295de16 in a fresh clone with an empty build folder (`runs/release.rst`). It lays out the RTL of 1c7eafb, which holds the repairs of 57d0f45 (handshake ports closed at a reset, the reload read in UPDATE and STATUS) and of 1c7eafb: a frame start no longer waits for the previous tensor's shortfall token (specification, sections Tensors and Lane control). It routed with no DRC and closed setup at +0.314 ns (slow) and hold at +0.038 ns (fast) after two repair passes. That build's own sign-off failed only on the views its checkout held (rebuilt). This commit holds the build's LEF and Liberty models, and `signoff run --record` of 1725bf8 on the same build gave **SIGNOFF PASS** (29 passed), with the bench of this commit. 1725bf8 differs from 295de16 only in the views, the bench, a Makefile comment and documents, none of which the layout reads. `signoff run --release` has not been run, so release 1.2 is not made.
+
+Three of the project's own checks fail on this layout, each in `signoff/pending`:
+- `check_clocks.tcl`: one `clk_core` leaf net spans 154.2 um against 120.
+- `check_detours.tcl`: 93 detour nets against 20, one of them on a path with 0.342 ns of slack against 0.5.
+- `make views-check`: the models' early clock-to-output of the seven handshake outputs is up to 1.51 ns later than the block's (integration notes, section Timing views).
+
+The figures below come from the fifth build. No ECO script or metal patch of an earlier layout is in the tree. Release 1.1 (`doc/release_notes.rst`) was SIGNOFF FAIL with a register-bus setup miss, clock slew at typical and stale views.
 
 ## Targets and results
 
-Figures are from the first release 1.2 pre-release build (d95647e) and its sign-off run (`runs/release.rst`), unless the row names another run.
+Figures are from the fifth release 1.2 pre-release build (295de16) and its sign-off runs (`runs/release.rst`): the build's own, and `signoff run --record` of 1725bf8 on the same layout, unless the row names another run.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, setup at slow (1.08 V, 125 C) | 7.5 ns, slack at least 0 | +0.271 ns, fourth build; +1.831 ns typical, +2.403 ns fast (d95647e: -0.065 ns) | sign-off slack |
-| hold at fast (1.32 V, -40 C) and every corner | slack at least 0 | +0.030 ns at fast, +0.099 ns slow, +0.069 ns typical, fourth build | sign-off slack |
-| fabric clock | 15 ns | met; every AXI4-Lite input path had 4.77 ns or more at global route | sign-off slack, global-route report |
-| scan shift | 40 ns, both modes timed | met | sign-off slack |
+| core clock, setup at slow (1.08 V, 125 C) | 7.5 ns, slack at least 0 | +0.314 ns; +1.914 ns typical, +2.384 ns fast | sign-off slack |
+| hold at fast (1.32 V, -40 C) and every corner | slack at least 0 | +0.038 ns at fast, +0.062 ns slow, +0.063 ns typical | sign-off slack |
+| fabric clock | 15 ns | met | sign-off slack |
+| scan shift | 40 ns, both modes timed | met (+20.379 ns setup at slow) | sign-off slack |
 | uncertainty, OCV | 0.23 / 0.05 ns, 5% derates | in the constraints, sdc check passes | sign-off sdc |
 | port budgets | ISP 3.4, DMA 3.8, AXI4-Lite 6.0, BIST 3.0 ns | in the constraints at the mean clock arrival, met | sign-off slack |
-| port-register skew | 0.5 ns | 0.337 ns at slow, fourth build (0.287 ns clk_core, 0.176 ns clk_fabric on d95647e) | sign-off clocks |
-| clock slew at typical | 150 ps | 62.9 ps, fourth build | sign-off clocks |
-| slew, capacitance, fanout | kit limits, fanout 8 | met, fourth build (d95647e: 301 fF against 300 on one pin) | sign-off electrical |
-| clk_fabric balance (R6) | within 0.3 ns | -0.029 ns slow, +0.014 ns fast, fourth build | `check_clocks.tcl` |
-| SRAM clock lead (R5) | 0.8 to 1.1 ns at slow | 0.890 to 1.041 ns, fourth build | `check_clocks.tcl` |
-| clock tree targets | register skew 0.6 ns, leaf span 120 um, tree pins 300 ps (specification, Clock trees) | fourth build: skew 0.535 ns clk_core at slow, tree pins 200.3 ps, **one leaf net of 130.3 um** (open) | `check_clocks.tcl` |
-| outline | frozen 2019.90 x 1009.95 um (goal 2,039,000 to 2,041,000 um2) | 2,040,048 um2, 2:1, long edge north | sign-off goals, floorplan check |
-| placed cells | about 31,000 planned; the synthesized netlist within 93,000 | fourth build: 55,257 synthesized cells, 72,515 placed; 72% of the core | sign-off size |
+| port-register skew | 0.5 ns | 0.316 ns clk_core, 0.236 ns clk_fabric at slow | sign-off clocks |
+| clock slew at typical | 150 ps | 62.3 ps | sign-off clocks |
+| slew, capacitance, fanout | kit limits, fanout 8 | met (worst 293.5 fF against 300) | sign-off electrical |
+| clk_fabric balance (R6) | within 0.3 ns | -0.098 ns slow, -0.025 ns fast | `check_clocks.tcl` |
+| SRAM clock lead (R5) | 0.8 to 1.1 ns at slow | 0.841 to 1.004 ns | `check_clocks.tcl` |
+| clock tree targets | register skew 0.6 ns, leaf span 120 um, tree pins 300 ps (specification, Clock trees) | skew 0.570 ns clk_core at slow, tree pins 271.5 ps, **one leaf net of 154.2 um** (open) | `check_clocks.tcl` |
+| outline | frozen 2019.90 x 1009.95 um (goal 2,039,000 to 2,041,000 um2) | 2,039,998 um2, 2:1, long edge north | sign-off goals, floorplan check |
+| placed cells | about 31,000 planned; the synthesized netlist within 93,000 | 54,830 synthesized cells, 71,840 placed; 71% of the core | sign-off size |
 | routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | no net above Metal5, no TopMetal2 shape | sign-off routing, `check_gds_layers.py` |
-| static IR drop | 3% per rail | 0.273%, fourth build | sign-off ir |
-| slice placement | within 8 um after routing | 1,142 registers (the BIST enables included), worst 4.98 um | `slice_report.py` |
+| static IR drop | 3% per rail | 0.205% | sign-off ir |
+| slice placement | within 8 um after routing | 1,330 registers, worst 4.98 um | `slice_report.py` |
 | throughput | 2 pixels a cycle | 2.0 | sign-off goals (bench workload) |
-| power | (recorded) | 38.5 mW on the workload, typical corner, 22.4 mW of it in the clock network, fourth build (d95647e: 42.6 and 27.1 mW) | sign-off power |
-| bench, coverage, mutants | pass, 90%, 85% and 70% | fourth build: 16 of 16 items; lines 100%, branches 98.6%; 86.7% and 95% | sign-off bench, coverage, mutants |
+| power | (recorded) | 38.6 mW on the workload, typical corner, 22.5 mW of it in the clock network | sign-off power |
+| bench, coverage, mutants | pass, 90%, 85% and 70% | 16 of 16 items; lines 100%, branches 99.2%; 86.7% and 95% (1725bf8's bench) | sign-off bench, coverage, mutants |
 | gate-level simulation | every run, synthesized and final | pass | sign-off gatesim |
 | equivalence | final to synthesized, and to the RTL | pass | sign-off equiv and rtl |
 | clock-domain crossings | each reset enters a two-flop synchronizer; the settings, status and clear transfers between `clk_core` and `clk_fabric` are levels on related clocks with no synchronizer, timed as synchronous | pass, because the two clocks are declared as one source | sign-off crossings |
 | DRC and LVS | kit decks, no waiver | DRC clean (862 rules), LVS clean | sign-off drc and lvs |
-| routed detours | at most 20 nets over twice their half-perimeter plus 150 um, none within 0.5 ns | **86 nets**, two on a path at +0.421 ns, fourth build (open) | `check_detours.tcl` |
-| scan | every chain shifts | 8 chains (1,107 to 1,108 and 639 to 640 flops) | `make scan-shift` |
+| routed detours | at most 20 nets over twice their half-perimeter plus 150 um, none within 0.5 ns | **93 nets**, one on a path at +0.342 ns (open) | `check_detours.tcl` |
+| scan | every chain shifts | 8 chains (1,110 to 1,111 and 639 to 640 flops) | `make scan-shift` |
 | reset | no control output unknown after reset | pass | `make xprop` |
-| hand-off views | read back by their consumers | pass; models with their derate commands within 5 ps of the block's derated port timing | `make views-check`, sign-off rebuilt |
+| hand-off views | read back by their consumers | sign-off rebuilt passes; **`make views-check` fails** on the early clock-to-output of 7 handshake outputs (up to 1.51 ns at slow, 0.59 ns at fast, against 5 ps); every other port within 5 ps (open) | `make views-check`, sign-off rebuilt |
 
 Open items and their causes are in `signoff/pending`, `runs/release.rst` and `doc/release_notes.rst`. The timing figures rest on the kit's Liberty models of the SRAMs at each corner.
 
