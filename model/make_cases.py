@@ -431,13 +431,21 @@ def skipgap():
     return case
 
 
+# A window of pixels 16 (lane 1: 18) to 180 of line 1, whose two output pixels need pixels 16 to
+# 37 (18 to 39), so a line 1 of 40 pixels delivers the whole tensor
+SHORT_WINDOW = Setup(crop_x=16, crop_y=1, hratio=11, vratio=1, columns=15, rows=1, out_w=2, out_h=1,
+                     offsets=(0x20000,) * 3, scales=(5,) * 3, shift=12)
+
+
+def configure_short_window(case):
+    case.configure(0, SHORT_WINDOW)
+    case.configure(1, replace(SHORT_WINDOW, crop_x=18))
+
+
 def shortgap():
     case = Case("shortgap", 0, "Frame starts while the last pixel of a tensor that a short line has ended is on its "
                 "way to the packer, and a second token behind the first.")
-    setup = Setup(crop_x=16, crop_y=1, hratio=11, vratio=1, columns=15, rows=1, out_w=2, out_h=1,
-                  offsets=(0x20000,) * 3, scales=(5,) * 3, shift=12)
-    case.configure(0, setup)
-    case.configure(1, replace(setup, crop_x=18))
+    configure_short_window(case)
     decisions = ""
     flags = []
 
@@ -501,10 +509,7 @@ def dropgap():
 def pairgap():
     case = Case("pairgap", 0, "A frame right after a short line of a tensor that owes no byte, for BIST over both "
                 "tensors' tokens.")
-    setup = Setup(crop_x=16, crop_y=1, hratio=11, vratio=1, columns=15, rows=1, out_w=2, out_h=1,
-                  offsets=(0x20000,) * 3, scales=(5,) * 3, shift=12)
-    case.configure(0, setup)
-    case.configure(1, replace(setup, crop_x=18))
+    configure_short_window(case)
     case.frame(picture(6000, 200, 3))
     lines = picture(6001, 200, 2)
     case.frame([lines[0], lines[1][:40]])
