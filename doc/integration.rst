@@ -124,4 +124,4 @@ The SRAM BIST ports are synchronous to ``clk_core`` and work with every lane dis
 Open items
 ----------
 
-The sign-off command passes on the fifth pre-release layout (SIGNOFF PASS), and release 1.2 is not made. Three of the project's own checks fail there, each in ``signoff/pending``: the early clock-to-output of the seven handshake outputs in the models (section Timing views), one ``clk_core`` leaf net of 154.2 um against the tree's own target of 120 um, and 93 routed detours against 20. Only the first changes what the chip sees; port-register skew (0.316 ns) and clock slew (62.3 ps) meet their limits.
+The sign-off command passes on the fifth pre-release layout, with its release bars too (``signoff run --release`` of 5f3cd9c, SIGNOFF PASS). Three of the project's own checks fail there, each in ``signoff/pending``: the early clock-to-output of the seven handshake outputs in the models (section Timing views), one ``clk_core`` leaf net of 154.2 um against the tree's own target of 120 um, and 93 routed detours against 20. Only the first changes what the chip sees; port-register skew (0.316 ns) and clock slew (62.3 ps) meet their limits.

@@ -429,4 +429,4 @@ Each row is one run of the flow that decided something. CI (``.ci/run`` on a cle
      - +0.038
      - 0
      - 0
-     - 71,840 placed cells, 71%; its own sign-off failed on its checkout's views only; SIGNOFF PASS of 1725bf8 on this layout
+     - 71,840 placed cells, 71%; its own sign-off failed on its checkout's views only; SIGNOFF PASS of 1725bf8, and with ``--release`` of 5f3cd9c, on this layout
