@@ -2380,15 +2380,16 @@ module pompano_rsz_tb;
       return;
     end
     zero_tail_bytes = 1'b1;
-    for (int offset = 1; offset <= 9; offset++) begin
-      bist_cancel_pass(longint'(frame_line[2] + offset), 0, 0, 0, 1'b1,
-                       $sformatf("BIST %0d edges after frame 2 starts at once after a short line", offset),
-                       32'(1 << STATUS_SHORT_LINE));
-    end
-    for (int offset = 1; offset <= 8; offset++) begin
-      bist_cancel_pass(longint'(frame_line[2] + offset), 0, 0, 400, 1'b0,
-                       $sformatf("BIST %0d edges after a short line, frame 2 after BIST", offset),
-                       32'(1 << STATUS_SHORT_LINE), 1'b1);
+    // Passes 0 to 8 with frame 2 at once, 9 to 16 with frame 2 after BIST, from one call
+    for (int pass = 0; pass < 17; pass++) begin
+      bit     at_once;
+      int     offset;
+      at_once = pass < 9;
+      offset = at_once ? pass + 1 : pass - 8;
+      bist_cancel_pass(longint'(frame_line[2] + offset), 0, 0, at_once ? 0 : 400, at_once,
+                       at_once ? $sformatf("BIST %0d edges after frame 2 starts at once after a short line", offset)
+                               : $sformatf("BIST %0d edges after a short line, frame 2 after BIST", offset),
+                       32'(1 << STATUS_SHORT_LINE), !at_once);
     end
   endtask
 
