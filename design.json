@@ -71,6 +71,7 @@
       "+test=bist",
       "+test=bist_overlap+bist_kept",
       "+test=bist_boundary+bist_pair",
+      "+test=bist_front",
       "+test=backpressure+axil"
     ]
   },

@@ -520,6 +520,29 @@ def pairgap():
     return case
 
 
+def frontgap():
+    case = Case("frontgap", 0, "A frame right after a short line of a tensor that owes no byte, and a later frame "
+                "after idle cycles, for BIST around the first frame's start.")
+    configure_short_window(case)
+    case.frame(picture(6100, 200, 3))
+    decisions = "S"
+    flags = [0]
+
+    # line 1 of 40, 42 and 44 pixels, the next frame at once, and another 300 idle cycles later
+    for group, length in enumerate((40, 42, 44)):
+        lines = picture(6110 + group, 200, 2)
+        case.frame([lines[0], lines[1][:length]])
+        case.frame(picture(6120 + group, 200, 3))
+        case.idle(300)
+        case.frame(picture(6130 + group, 200, 3))
+        decisions += "SSS"
+        flags += [model.SHORT_LINE, 0, 0]
+
+    for lane in range(model.LANES):
+        case.expect(lane, decisions, flags)
+    return case
+
+
 def update():
     case = Case("update", 1, "Staging writes without update, updates between frames and the 32-beat rule.")
     base = Setup(hratio=4, vratio=2, crop_x=4, crop_y=2, columns=24, rows=6, out_w=16, out_h=5,
@@ -650,7 +673,7 @@ def check_pair_mixtures():
         pair(f"pair mixture {choice}", setups).run()
 
 
-BUILDERS = (workload, backtoback, narrow, extremes, shortfall, skipgap, shortgap, dropgap, pairgap, update, first, pair_a, pair_b, cancel)
+BUILDERS = (workload, backtoback, narrow, extremes, shortfall, skipgap, shortgap, dropgap, pairgap, frontgap, update, first, pair_a, pair_b, cancel)
 
 
 # Output

@@ -24,7 +24,7 @@ module rsz_hinterp (
   output logic [71:0]          pix_data,
   output logic                 pix_first,
   output logic                 pix_beyond,
-  output logic                 pix_parity,
+  output logic [1:0]           pix_tag,
 
   output logic                 busy
 );
@@ -55,9 +55,9 @@ module rsz_hinterp (
   logic        owed_after_hit;
   logic        beyond;
 
-  assign x_init         = bank[vert_line.parity].x_init;
-  assign x_step         = bank[vert_line.parity].x_step;
-  assign out_w          = bank[vert_line.parity].out_w;
+  assign x_init         = bank[vert_line.tag[0]].x_init;
+  assign x_step         = bank[vert_line.tag[0]].x_step;
+  assign out_w          = bank[vert_line.tag[0]].out_w;
   assign row_start      = vert_col == 8'd0;
   assign target         = 10'(position[20:12]) + 10'(position[11:8] != 4'd0);
   assign position_hit   = (index < out_w) & (target == 10'(vert_col));
@@ -110,7 +110,7 @@ module rsz_hinterp (
   logic hit_q;
   logic beyond_q;
   logic first_q;
-  logic parity_q;
+  logic [1:0] tag_q;
   logic flag_clk;
 
   rsz_clock_gate u_flag_gate (
@@ -136,9 +136,9 @@ module rsz_hinterp (
 
   always_ff @(posedge flag_clk) begin
     first_q    <= vert_line.first_out_row & (row_start | (index == 9'd0));
-    parity_q   <= vert_line.parity;
+    tag_q      <= vert_line.tag;
     pix_first  <= first_q;
-    pix_parity <= parity_q;
+    pix_tag    <= tag_q;
   end
 
   // Stage 1: weights and the term of V[c - 1]

@@ -66,7 +66,7 @@ module rsz_lane (
   front_t      front;
   back_t [1:0] bank;
   logic        token_valid;
-  logic        token_parity;
+  logic [1:0]  token_tag;
   logic        token_pair;
   logic        short_line;
   logic        pixel_beyond;
@@ -75,7 +75,7 @@ module rsz_lane (
   logic        pack_overflow;
   logic        pack_skipped;
   logic        pack_closed;
-  logic        pack_closed_parity;
+  logic [1:0]  pack_closed_tag;
   logic [6:0]  unit_busy;
 
   rsz_lane_ctrl u_ctrl (
@@ -108,7 +108,7 @@ module rsz_lane (
     .front         (front),
     .bank          (bank),
     .token_valid   (token_valid),
-    .token_parity  (token_parity),
+    .token_tag     (token_tag),
     .token_pair    (token_pair),
     .short_line    (short_line),
     .pixel_beyond  (pixel_beyond),
@@ -117,7 +117,7 @@ module rsz_lane (
     .pack_overflow (pack_overflow),
     .pack_skipped  (pack_skipped),
     .pack_closed   (pack_closed),
-    .pack_closed_parity(pack_closed_parity),
+    .pack_closed_tag(pack_closed_tag),
     .unit_busy     (unit_busy),
     .root_enable   (root_enable)
   );
@@ -247,7 +247,7 @@ module rsz_lane (
   logic [71:0] pix_data;
   logic        pix_first;
   logic        pix_beyond;
-  logic        pix_parity;
+  logic [1:0]  pix_tag;
 
   rsz_hinterp u_hinterp (
     .clk        (root_clk),
@@ -263,7 +263,7 @@ module rsz_lane (
     .pix_data   (pix_data),
     .pix_first  (pix_first),
     .pix_beyond (pix_beyond),
-    .pix_parity (pix_parity),
+    .pix_tag    (pix_tag),
     .busy       (unit_busy[4])
   );
 
@@ -274,7 +274,7 @@ module rsz_lane (
   logic [23:0] norm_bytes;
   logic        norm_first;
   logic        norm_beyond;
-  logic        norm_parity;
+  logic [1:0]  norm_tag;
 
   rsz_normalize u_normalize (
     .clk         (root_clk),
@@ -284,13 +284,13 @@ module rsz_lane (
     .pix_data    (pix_data),
     .pix_first   (pix_first),
     .pix_beyond  (pix_beyond),
-    .pix_parity  (pix_parity),
+    .pix_tag     (pix_tag),
     .bank        (bank),
     .norm_valid  (norm_valid),
     .norm_bytes  (norm_bytes),
     .norm_first  (norm_first),
     .norm_beyond (norm_beyond),
-    .norm_parity (norm_parity),
+    .norm_tag    (norm_tag),
     .busy        (unit_busy[5])
   );
 
@@ -303,9 +303,9 @@ module rsz_lane (
     .norm_bytes   (norm_bytes),
     .norm_first   (norm_first),
     .norm_beyond  (norm_beyond),
-    .norm_parity  (norm_parity),
+    .norm_tag     (norm_tag),
     .token_valid  (token_valid),
-    .token_parity (token_parity),
+    .token_tag    (token_tag),
     .token_pair   (token_pair),
     .bank         (bank),
     .padding      (pack_padding),
@@ -313,7 +313,7 @@ module rsz_lane (
     .overflow     (pack_overflow),
     .skipped      (pack_skipped),
     .closed       (pack_closed),
-    .closed_parity(pack_closed_parity),
+    .closed_tag   (pack_closed_tag),
     .fifo_valid   (fifo_valid),
     .fifo_data    (fifo_data),
     .fifo_keep    (fifo_keep),

@@ -43,7 +43,7 @@ module rsz_lane_ctrl (
 
   // shortfalls and unit status
   output logic                 token_valid,
-  output logic                 token_parity,
+  output logic [1:0]           token_tag,
   output logic                 token_pair,
   input  logic                 short_line,
   input  logic                 pixel_beyond,
@@ -52,7 +52,7 @@ module rsz_lane_ctrl (
   input  logic                 pack_overflow,
   input  logic                 pack_skipped,
   input  logic                 pack_closed,
-  input  logic                 pack_closed_parity,
+  input  logic [1:0]           pack_closed_tag,
   input  logic [6:0]           unit_busy,
   output logic                 root_enable
 );
@@ -82,7 +82,7 @@ module rsz_lane_ctrl (
   // Registered state
   logic        after_eol;
   logic        front_active;
-  logic        tensor_parity;
+  logic [1:0]  tensor_tag;
   logic [4:0]  beats_since_start;
   logic        clear_seen;
   window_t     window_state;
@@ -270,7 +270,7 @@ module rsz_lane_ctrl (
       next_line.last_out_row = (rows_left == 12'd1);
     end
     next_line.first_out_row = beat_sof | first_out;
-    next_line.parity = tensor_start ? ~tensor_parity : tensor_parity;
+    next_line.tag = tensor_start ? tensor_tag + 2'd1 : tensor_tag;
   end
 
   // Row activity of the beat
@@ -404,7 +404,7 @@ module rsz_lane_ctrl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       front_active <= 1'b0;
-      tensor_parity <= 1'b0;
+      tensor_tag <= '0;
       beats_since_start <= BEATS_SETTLED;
     end else begin
       if (frame_start) begin
@@ -414,7 +414,7 @@ module rsz_lane_ctrl (
       end
 
       if (tensor_start) begin
-        tensor_parity <= ~tensor_parity;
+        tensor_tag <= tensor_tag + 2'd1;
       end
 
       if (tensor_start) begin
@@ -445,7 +445,7 @@ module rsz_lane_ctrl (
 
   // Shortfall tokens
   // A start does not wait for the latest tensor's token, so two tokens can be on their way: one of
-  // the previous tensor and one of the latest, each in a slot of its own with the tensor's parity.
+  // the previous tensor and one of the latest, each in a slot of its own with the tensor's tag.
   // A tensor loads a slot once for its shortfall, and a BIST start moves a token that would leave
   // after the first spoiled pixel to the BIST delay. Shortfall loads take the full delay and come
   // in tensor order, so the previous tensor's token leaves first, or in the same cycle when BIST
@@ -453,7 +453,7 @@ module rsz_lane_ctrl (
   localparam int SLOTS = 2;
 
   logic [SLOTS-1:0][4:0] slot_timer;
-  logic [SLOTS-1:0]      slot_parity;
+  logic [SLOTS-1:0][1:0] slot_tag;
   logic [SLOTS-1:0]      slot_busy;
   logic [SLOTS-1:0]      slot_latest;
   logic [SLOTS-1:0]      slot_older;
@@ -467,13 +467,13 @@ module rsz_lane_ctrl (
 
   for (genvar index = 0; index < SLOTS; index++) begin : gen_slot_state
     assign slot_busy[index] = slot_timer[index] != 5'd0;
-    assign slot_latest[index] = slot_busy[index] & (slot_parity[index] == tensor_parity);
-    assign slot_older[index] = slot_busy[index] & (slot_parity[index] != tensor_parity);
+    assign slot_latest[index] = slot_busy[index] & (slot_tag[index] == tensor_tag);
+    assign slot_older[index] = slot_busy[index] & (slot_tag[index] != tensor_tag);
     // A token that leaves within the BIST delay goes ahead of every spoiled pixel
     assign slot_early[index] = slot_busy[index] & (slot_timer[index] <= 5'(BIST_TOKEN_DELAY));
-    // The packer ignores items of a tensor that it has closed only until the next tensor's first
-    // item, so the previous tensor's token is dropped once the packer has closed that tensor
-    assign slot_closed[index] = slot_older[index] & pack_closed & (pack_closed_parity == slot_parity[index]);
+    // The previous tensor's token is dropped once the packer has closed that tensor, which then
+    // owes no byte
+    assign slot_closed[index] = slot_older[index] & pack_closed & (pack_closed_tag == slot_tag[index]);
     assign slot_fire[index] = (slot_timer[index] == 5'd1) & ~slot_closed[index];
   end
 
@@ -492,11 +492,11 @@ module rsz_lane_ctrl (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_timer[index] <= '0;
-        slot_parity[index] <= 1'b0;
+        slot_tag[index] <= '0;
       end else begin
         if (slot_load[index]) begin
           slot_timer[index] <= load_delay;
-          slot_parity[index] <= tensor_parity;
+          slot_tag[index] <= tensor_tag;
         end else if (slot_closed[index]) begin
           slot_timer[index] <= '0;
         end else if (bist_token & slot_busy[index] & ~slot_early[index]) begin
@@ -513,17 +513,17 @@ module rsz_lane_ctrl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       token_valid <= 1'b0;
-      token_parity <= 1'b0;
+      token_tag <= '0;
       token_pair <= 1'b0;
     end else begin
       token_valid <= |slot_fire;
       token_pair <= &slot_fire;
       if (&slot_fire) begin
-        token_parity <= ~tensor_parity;
+        token_tag <= tensor_tag - 2'd1;
       end else if (slot_fire[0]) begin
-        token_parity <= slot_parity[0];
+        token_tag <= slot_tag[0];
       end else if (slot_fire[1]) begin
-        token_parity <= slot_parity[1];
+        token_tag <= slot_tag[1];
       end
     end
   end
@@ -535,7 +535,9 @@ module rsz_lane_ctrl (
       assert (!(token_load && (&slot_busy)));
       assert (!(token_load && !bist_token && (|slot_latest)));
       assert (!(tensor_start && (|slot_older)));
-      assert (!((&slot_busy) && (slot_parity[0] == slot_parity[1])));
+      assert (!((&slot_busy) && (slot_tag[0] == slot_tag[1])));
+      assert (!(slot_older[0] && slot_tag[0] != tensor_tag - 2'd1));
+      assert (!(slot_older[1] && slot_tag[1] != tensor_tag - 2'd1));
       assert (!((&slot_busy) && (slot_older[0] ? slot_timer[0] > slot_timer[1] : slot_timer[1] > slot_timer[0])));
       assert (!(latest_early && bist_token && (|(slot_older & ~slot_early))));
     end
@@ -606,7 +608,7 @@ module rsz_lane_ctrl (
 
     rsz_clock_gate u_bank_gate (
       .clk     (clk),
-      .enable  (bank_load & (tensor_parity == 1'(index))),
+      .enable  (bank_load & (tensor_tag[0] == 1'(index))),
       .scan_en (scan_en),
       .gclk    (bank_clk)
     );

@@ -12,7 +12,7 @@ module rsz_normalize (
   input  logic [71:0]          pix_data,
   input  logic                 pix_first,
   input  logic                 pix_beyond,
-  input  logic                 pix_parity,
+  input  logic [1:0]           pix_tag,
 
   // Only the offsets, scales and shift of each bank are used here
   /* verilator lint_off UNUSEDSIGNAL */
@@ -24,7 +24,7 @@ module rsz_normalize (
   output logic [23:0]          norm_bytes,
   output logic                 norm_first,
   output logic                 norm_beyond,
-  output logic                 norm_parity,
+  output logic [1:0]           norm_tag,
 
   output logic                 busy
 );
@@ -60,7 +60,7 @@ module rsz_normalize (
   logic [4:1] pixel_valid;
   logic [4:1] beyond;
   logic [4:1] first;
-  logic [4:1] parity;
+  logic [4:1][1:0] tag;
   logic       flag_clk;
 
   rsz_clock_gate u_flag_gate (
@@ -82,7 +82,7 @@ module rsz_normalize (
 
   always_ff @(posedge flag_clk) begin
     first  <= {first[3:1], pix_first};
-    parity <= {parity[3:1], pix_parity};
+    tag    <= {tag[3:1], pix_tag};
   end
 
   // Stage 1: difference to the offset
@@ -93,9 +93,9 @@ module rsz_normalize (
   logic [2:0][4:0]  scale_high;
   logic             difference_clk;
 
-  assign offset[0] = bank[pix_parity].offset_r;
-  assign offset[1] = bank[pix_parity].offset_g;
-  assign offset[2] = bank[pix_parity].offset_b;
+  assign offset[0] = bank[pix_tag[0]].offset_r;
+  assign offset[1] = bank[pix_tag[0]].offset_g;
+  assign offset[2] = bank[pix_tag[0]].offset_b;
 
   rsz_clock_gate u_difference_gate (
     .clk     (clk),
@@ -105,12 +105,12 @@ module rsz_normalize (
   );
 
   always_ff @(posedge difference_clk) begin
-    scale_low[0]  <= bank[pix_parity].scale_r[4:0];
-    scale_low[1]  <= bank[pix_parity].scale_g[4:0];
-    scale_low[2]  <= bank[pix_parity].scale_b[4:0];
-    scale_high[0] <= bank[pix_parity].scale_r[9:5];
-    scale_high[1] <= bank[pix_parity].scale_g[9:5];
-    scale_high[2] <= bank[pix_parity].scale_b[9:5];
+    scale_low[0]  <= bank[pix_tag[0]].scale_r[4:0];
+    scale_low[1]  <= bank[pix_tag[0]].scale_g[4:0];
+    scale_low[2]  <= bank[pix_tag[0]].scale_b[4:0];
+    scale_high[0] <= bank[pix_tag[0]].scale_r[9:5];
+    scale_high[1] <= bank[pix_tag[0]].scale_g[9:5];
+    scale_high[2] <= bank[pix_tag[0]].scale_b[9:5];
     for (int ch = 0; ch < 3; ch++) begin
       difference[ch] <= {1'b0, pix_data[24*ch +: 24]} - {1'b0, offset[ch]};
     end
@@ -148,7 +148,7 @@ module rsz_normalize (
   );
 
   always_ff @(posedge product_clk) begin
-    shift <= bank[parity[2]].shift;
+    shift <= bank[tag[2][0]].shift;
     for (int ch = 0; ch < 3; ch++) begin
       product[ch] <= 35'(signed'(product_low[ch])) + (35'(signed'(product_high[ch])) <<< 5);
     end
@@ -173,7 +173,7 @@ module rsz_normalize (
   assign norm_valid  = pixel_valid[4];
   assign norm_first  = first[4];
   assign norm_beyond = beyond[4];
-  assign norm_parity = parity[4];
+  assign norm_tag    = tag[4];
   assign busy        = (|pixel_valid) | (|beyond);
 
   // Stage count of the BIST token delay

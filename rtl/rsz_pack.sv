@@ -1,8 +1,11 @@
 // Packer and lane FIFO. Pixel bytes are packed little-endian into 64-bit words, and each tensor
 // counts down from its bank's byte count, so that it ends exactly on its last byte with TKEEP and
 // TLAST set. A shortfall or an overflow turns the tensor to padding, which queues zero words while
-// the FIFO has room. Items of a finished or cancelled tensor are dropped until an item of the other
-// parity shows that the stream has moved on to the next tensor.
+// the FIFO has room. Every item carries its tensor's tag, the count of tensor starts modulo 4. The
+// packer keeps the tag of the tensor in hand and of the newest tensor it has seen: an item of the
+// tensor in hand is applied to it, an item of the tensor after the newest one starts or cancels that
+// tensor, and every other item, of a finished, cancelled or earlier tensor, is dropped, in whatever
+// order the items of two tensors arrive.
 module rsz_pack (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -13,11 +16,11 @@ module rsz_pack (
   input  logic [23:0]          norm_bytes,
   input  logic                 norm_first,
   input  logic                 norm_beyond,
-  input  logic                 norm_parity,
+  input  logic [1:0]           norm_tag,
 
-  // shortfalls from lane control; with token_pair a shortfall of the other parity follows
+  // shortfalls from lane control; with token_pair a shortfall of the next tag follows
   input  logic                 token_valid,
-  input  logic                 token_parity,
+  input  logic [1:0]           token_tag,
   input  logic                 token_pair,
 
   // Only the byte count of each bank is used here
@@ -31,7 +34,7 @@ module rsz_pack (
   output logic                 overflow,
   output logic                 skipped,
   output logic                 closed,
-  output logic                 closed_parity,
+  output logic [1:0]           closed_tag,
 
   // FIFO head
   output logic                 fifo_valid,
@@ -53,13 +56,12 @@ module rsz_pack (
 
   // Tensor state while the items of one cycle are applied in turn
   typedef struct packed {
-    mode_t mode;
-    logic  parity;
-    logic  ignore;
-    logic  ignore_parity;
-    logic  start;
-    logic  accept;
-    logic  cancel;
+    mode_t      mode;
+    logic [1:0] tag;
+    logic [1:0] newest;
+    logic       start;
+    logic       accept;
+    logic       cancel;
   } step_t;
 
   // FIFO entry, with the byte count less one in place of TKEEP
@@ -69,65 +71,65 @@ module rsz_pack (
     logic [63:0] data;
   } word_t;
 
-  // A shortfall pads its own tensor, starts a tensor that has had no pixel yet in padding, or
-  // cancels the next tensor while this one is still owed. A tensor that queues its final partial
-  // word in this cycle is already complete, so the next tensor's shortfall then starts it.
-  function automatic step_t apply_shortfall(step_t state, logic parity, logic finishing);
+  // An item belongs to the tensor in hand, or is the next tensor's, after the newest one seen
+  function automatic logic own_item(mode_t mode, logic [1:0] held, logic [1:0] tag);
+    return mode != IDLE && tag == held;
+  endfunction
+
+  function automatic logic next_item(logic [1:0] newest, logic [1:0] tag);
+    return tag == newest + 2'd1;
+  endfunction
+
+  // A shortfall pads its own tensor, starts the next tensor in padding when none is in hand, or
+  // cancels the next tensor while one is still owed. A tensor that queues its final partial word
+  // in this cycle is already complete, so the next tensor's shortfall then starts it.
+  function automatic step_t apply_shortfall(step_t state, logic [1:0] tag, logic finishing);
     step_t next;
     next = state;
-    if (state.ignore && parity == state.ignore_parity) begin
-      return next;
-    end
-    // Items of the current tensor keep a cancelled tensor ignored until this one ends
-    next.ignore = state.ignore & (state.mode != IDLE) & (parity == state.parity);
-    if (state.mode == IDLE || (finishing && !state.start && parity != state.parity)) begin
-      next.mode   = PADDING;
-      next.parity = parity;
-      next.start  = 1'b1;
-    end else if (parity == state.parity) begin
+    if (own_item(state.mode, state.tag, tag)) begin
       next.mode = PADDING;
-    end else begin
-      // The next tensor's shortfall also ends this one's pixels
-      if (state.mode == ACTIVE) begin
-        next.mode = PADDING;
+    end else if (next_item(state.newest, tag)) begin
+      next.newest = tag;
+      if (state.mode == IDLE || (finishing && !state.start)) begin
+        next.mode  = PADDING;
+        next.tag   = tag;
+        next.start = 1'b1;
+      end else begin
+        // The next tensor's shortfall also ends this one's pixels
+        if (state.mode == ACTIVE) begin
+          next.mode = PADDING;
+        end
+        next.cancel = 1'b1;
       end
-      next.ignore        = 1'b1;
-      next.ignore_parity = parity;
-      next.cancel        = 1'b1;
     end
     return next;
   endfunction
 
-  // A first pixel starts a tensor, later pixels join an active one
-  function automatic step_t apply_pixel(step_t state, logic parity, logic first);
+  // A first pixel starts the next tensor when none is in hand and cancels it otherwise, and later
+  // pixels join the tensor in hand while it is active
+  function automatic step_t apply_pixel(step_t state, logic [1:0] tag, logic first);
     step_t next;
     next = state;
-    if (state.ignore && parity == state.ignore_parity) begin
-      return next;
-    end
-    next.ignore = state.ignore & (state.mode != IDLE) & (parity == state.parity);
-    if (state.mode == IDLE) begin
-      if (first) begin
+    if (own_item(state.mode, state.tag, tag)) begin
+      next.accept = state.mode == ACTIVE;
+    end else if (next_item(state.newest, tag) && first) begin
+      next.newest = tag;
+      if (state.mode == IDLE) begin
         next.mode   = ACTIVE;
-        next.parity = parity;
+        next.tag    = tag;
         next.start  = 1'b1;
         next.accept = 1'b1;
+      end else begin
+        next.cancel = 1'b1;
       end
-    end else if (parity == state.parity) begin
-      next.accept = state.mode == ACTIVE;
-    end else if (first) begin
-      next.ignore        = 1'b1;
-      next.ignore_parity = parity;
-      next.cancel        = 1'b1;
     end
     return next;
   endfunction
 
   // Tensor state
   mode_t                 mode;
-  logic                  parity;
-  logic                  ignore;
-  logic                  ignore_parity;
+  logic [1:0]            tag;
+  logic [1:0]            newest;
   logic [COUNT_BITS-1:0] remaining;
   logic [2:0]            fill;
   logic [55:0]           partial;
@@ -156,16 +158,15 @@ module rsz_pack (
 
   always_comb begin
     step_t current;
-    current               = '0;
-    current.mode          = mode;
-    current.parity        = parity;
-    current.ignore        = ignore;
-    current.ignore_parity = ignore_parity;
+    current        = '0;
+    current.mode   = mode;
+    current.tag    = tag;
+    current.newest = newest;
 
-    token_step = token_valid ? apply_shortfall(current, token_parity, finishing) : current;
-    pair_step = token_pair ? apply_shortfall(token_step, ~token_parity, finishing) : token_step;
-    pixel_step = norm_valid ? apply_pixel(pair_step, norm_parity, norm_first) : pair_step;
-    final_step = norm_beyond ? apply_shortfall(pixel_step, norm_parity, finishing) : pixel_step;
+    token_step = token_valid ? apply_shortfall(current, token_tag, finishing) : current;
+    pair_step = token_pair ? apply_shortfall(token_step, token_tag + 2'd1, finishing) : token_step;
+    pixel_step = norm_valid ? apply_pixel(pair_step, norm_tag, norm_first) : pair_step;
+    final_step = norm_beyond ? apply_shortfall(pixel_step, norm_tag, finishing) : pixel_step;
   end
 
   assign accept  = final_step.accept;
@@ -182,7 +183,7 @@ module rsz_pack (
   logic                  lost;
   logic                  finish;
 
-  assign remaining_now = (mode == IDLE) ? bank[norm_parity].total_bytes : remaining;
+  assign remaining_now = (mode == IDLE) ? bank[norm_tag[0]].total_bytes : remaining;
   assign merged        = {1'b0, fill} + (accept ? 4'd3 : 4'd0);
   assign kept          = partial & ~({56{1'b1}} << {fill, 3'b000});
   assign combined      = 80'(kept) | (accept ? 80'(norm_bytes) << {fill, 3'b000} : 80'd0);
@@ -196,21 +197,13 @@ module rsz_pack (
 
   // Tensor state update
   mode_t      mode_next;
-  logic       ignore_next;
-  logic       ignore_parity_next;
   logic [2:0] fill_next;
   logic       tensor_clk;
 
   always_comb begin
-    mode_next          = final_step.mode;
-    ignore_next        = final_step.ignore;
-    ignore_parity_next = final_step.ignore_parity;
+    mode_next = final_step.mode;
     if (finish && !restart) begin
       mode_next = IDLE;
-      if (!final_step.ignore) begin
-        ignore_next        = 1'b1;
-        ignore_parity_next = final_step.parity;
-      end
     end else if (lost) begin
       mode_next = PADDING;
     end
@@ -237,20 +230,19 @@ module rsz_pack (
   always_ff @(posedge tensor_clk or negedge rst_n) begin
     if (!rst_n) begin
       mode   <= IDLE;
-      ignore <= 1'b0;
+      newest <= '0;
       fill   <= '0;
     end else begin
       mode   <= mode_next;
-      ignore <= ignore_next;
+      newest <= final_step.newest;
       fill   <= fill_next;
     end
   end
 
   always_ff @(posedge tensor_clk) begin
-    parity        <= final_step.parity;
-    ignore_parity <= ignore_parity_next;
+    tag <= final_step.tag;
     if (final_step.start) begin
-      remaining <= bank[final_step.parity].total_bytes;
+      remaining <= bank[final_step.tag[0]].total_bytes;
     end else if (write) begin
       remaining <= remaining - COUNT_BITS'(8);
     end
@@ -348,9 +340,10 @@ module rsz_pack (
   assign skipped  = final_step.cancel;
   assign padding  = mode == PADDING;
 
-  // The tensor of closed_parity has queued its last word or was cancelled, so it owes no byte
-  assign closed        = ignore;
-  assign closed_parity = ignore_parity;
+  // The newest tensor seen, of closed_tag, has queued its last word or was cancelled, so it owes
+  // no byte
+  assign closed     = (mode == IDLE) | (tag != newest);
+  assign closed_tag = newest;
   assign busy     = (mode != IDLE) | fifo_valid;
 
 endmodule

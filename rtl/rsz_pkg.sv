@@ -36,7 +36,8 @@ package rsz_pkg;
     back_t  back;
   } settings_t;
 
-  // Per-line flags, carried with every column of the line
+  // Per-line flags, carried with every column of the line. The tensor tag counts tensor starts
+  // modulo 4; its bit 0, the tensor's parity, selects the settings bank.
   typedef struct packed {
     logic       first_line;
     logic       last_line;
@@ -44,7 +45,7 @@ package rsz_pkg;
     logic [4:0] weight;
     logic       first_out_row;
     logic       last_out_row;
-    logic       parity;
+    logic [1:0] tag;
   } line_t;
 
   // Register stages from a row-buffer read slot to the packer, unit by unit. The BIST

@@ -2261,11 +2261,12 @@ module pompano_rsz_tb;
   // One pass with gap idle cycles ahead of frame 2. The pins sample bist_en from edge bist_edge
   // on. With pulse_edges above 0, bist_en is first high for that many edges and low for
   // pause_edges, so the lanes see a second BIST start while the first token is in flight.
-  // Frame 1 may be cut. With cut_next, frame 2 may be cut or missing, and otherwise BIST
-  // comes in the middle of frame 1, which must then be cut.
+  // Frame first (1 unless given) may be cut. With cut_next, the frame after it may be cut or
+  // missing, and otherwise BIST comes in the middle of frame first, which must then be cut.
   task automatic bist_cancel_pass(input longint bist_edge, input int pulse_edges, input int pause_edges,
                                   input int gap, input bit cut_next, input string what,
-                                  input logic [31:0] flags = 32'h0, input bit whole_allowed = 1'b0);
+                                  input logic [31:0] flags = 32'h0, input bit whole_allowed = 1'b0,
+                                  input int first = 1);
     int          frames;
     longint      bist_end;
     logic [31:0] status;
@@ -2299,13 +2300,15 @@ module pompano_rsz_tb;
     join
     gap_line = -1;
     wait_cycles(600);
-    if (bist_end + 8 >= frame_edge(3) + longint'(gap)) error($sformatf("%s: BIST reaches frame 3", what));
+    if (bist_end + 8 >= frame_edge(first + 2) + longint'(gap)) begin
+      error($sformatf("%s: BIST reaches frame %0d", what, first + 2));
+    end
 
     plan_clear();
     for (int lane = 0; lane < LANES; lane++) begin
       for (int frame = 0; frame < frames; frame++) begin
-        if (frame == 1) plan_add(lane, EXPECT_ZERO_TAIL, 0);
-        else if (frame == 2 && cut_next) plan_add(lane, EXPECT_ZERO_TAIL_OR_NONE, 0);
+        if (frame == first) plan_add(lane, EXPECT_ZERO_TAIL, 0);
+        else if (frame == first + 1 && cut_next) plan_add(lane, EXPECT_ZERO_TAIL_OR_NONE, 0);
         else plan_add(lane, EXPECT_EXACT, 0);
       end
     end
@@ -2390,6 +2393,27 @@ module pompano_rsz_tb;
                        at_once ? $sformatf("BIST %0d edges after frame 2 starts at once after a short line", offset)
                                : $sformatf("BIST %0d edges after a short line, frame 2 after BIST", offset),
                        32'(1 << STATUS_SHORT_LINE), !at_once);
+    end
+  endtask
+
+  // BIST sampled at the pins from 7 edges before to 5 edges after the last beat of a short line that
+  // ends frame A, for line 1 of 40, 42 and 44 pixels. Frame B follows A's last beat at once, and
+  // frame D 300 idle cycles after B. A may be cut and B cut or missing; D and every other frame
+  // must be exact, so no item of A or B is taken for a later tensor and no tensor is added.
+  task automatic run_bist_front();
+    load_case(0, "frontgap");
+    if (!one_tensor_per_frame(0) || frame_line.size() != 10) begin
+      error("case frontgap must give one tensor per frame in every lane, over 10 frames");
+      return;
+    end
+    zero_tail_bytes = 1'b1;
+    for (int group = 0; group < 3; group++) begin
+      for (int offset = -7; offset <= 5; offset++) begin
+        bist_cancel_pass(longint'(frame_line[2 + 3 * group] - 1 + offset), 0, 0, 0, 1'b1,
+                         $sformatf("BIST %0d edges from the last beat of line 1 of %0d pixels", offset,
+                                   40 + 2 * group),
+                         32'(1 << STATUS_SHORT_LINE), 1'b1, 1 + 3 * group);
+      end
     end
   endtask
 
@@ -2784,6 +2808,10 @@ module pompano_rsz_tb;
       "bist_pair": begin
         watchdog_edges += 100_000;
         run_bist_pair();
+      end
+      "bist_front": begin
+        watchdog_edges += 200_000;
+        run_bist_front();
       end
       "backpressure": begin
         watchdog_edges += 120_000;
