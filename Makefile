@@ -6,7 +6,7 @@ REPORTS := $(BUILD)/reports
 RTL_FILES := $(shell cat flow/rtl_files.txt)
 # Threads of the OpenROAD runs started here and of the repair passes' extractions. The stage
 # scripts that source flow/common.tcl (tree, routing, repair passes), and the view and skew
-# scripts, set 4 threads for themselves. The router's results depend on the count.
+# scripts, set the same 8 threads for themselves. The router's results depend on the count.
 THREADS := 8
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON := openroad -python -no_splash -threads $(THREADS)

@@ -11,7 +11,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set build build/pompano_rsz
 set sram RM_IHPSG13_1P_256x48_c2_bm_bist
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set_thread_count 4
+set_thread_count 8
 
 set names [dict create slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}]
 lassign [dict get $names $corner] cell_corner sram_corner

@@ -1,5 +1,5 @@
 # Libraries, corners and parasitics for the OpenROAD stages
-set_thread_count 4
+set_thread_count 8
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set build build/pompano_rsz
 set sram RM_IHPSG13_1P_256x48_c2_bm_bist

@@ -6,7 +6,7 @@ set sram RM_IHPSG13_1P_256x48_c2_bm_bist
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set views $build/views
 file mkdir $views $build/objects
-set_thread_count 4
+set_thread_count 8
 
 # Only this corner's Liberty is loaded, because with several corners the fast
 # model gets the slow clock-to-output
