@@ -24,7 +24,7 @@ The LEF abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole outline
 Supplies
 --------
 
-VDD and VSS are reached on TopMetal1 straps, 20 for each net, 2.20 um wide, running the full height of the block at a 100.8 um pitch for each net. The chip grid should drop onto every strap. The static drop limit of 3% of the supply is shared between the chip grid and the block. The block's own drop on the workload is 0.161% on VDD and 0.161% on VSS (1.93 mV each) with every strap fed, which leaves the chip 2.84% of the supply at the block's pins. The block takes 42.6 mW on the workload run at the typical corner, 27.1 mW of it in the clock network.
+VDD and VSS are reached on TopMetal1 straps, 20 for each net, 2.20 um wide, running the full height of the block at a 100.8 um pitch for each net. The chip grid should drop onto every strap. The static drop limit of 3% of the supply is shared between the chip grid and the block. The block's own drop on the workload is 0.205% on VDD (2.46 mV) and 0.163% on VSS (1.95 mV) with every strap fed, which leaves the chip 2.79% of the supply on VDD and 2.84% on VSS at the block's pins. The block takes 38.6 mW on the workload run at the typical corner, 22.5 mW of it in the clock network.
 
 Clocks and resets
 -----------------
@@ -112,7 +112,9 @@ port                block, slow  model, slow  block, fast  model, fast
 ``s_axil_bvalid``   3.980 ns     5.298 ns     1.669 ns     2.130 ns
 ``s_axil_arready``  3.967 ns     5.407 ns     1.662 ns     2.171 ns
 ``s_axil_rvalid``   4.024 ns     5.405 ns     1.674 ns     2.165 ns
-=================== ============ ============ ============ ============ For the reset pins the models hold a setup arc only, ``rst_core_n`` to ``clk_core`` and ``rst_fabric_n`` to ``clk_fabric``, built from the synchronizer inputs. The chip treats both pins as asynchronous inputs under the 7.5 ns maximum delay that the block's constraints give them, without clock latency.
+=================== ============ ============ ============ ============
+
+For the reset pins the models hold a setup arc only, ``rst_core_n`` to ``clk_core`` and ``rst_fabric_n`` to ``clk_fabric``, built from the synchronizer inputs. The chip treats both pins as asynchronous inputs under the 7.5 ns maximum delay that the block's constraints give them, without clock latency.
 
 Test
 ----

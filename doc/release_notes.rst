@@ -15,8 +15,8 @@ Changes from 1.1
 - Clock trees: every leaf's sinks are grouped within 50 um, loads across an SRAM are buffered at its channel end, every gate inside a branch is balanced, the leaves of port registers far from their clock's mean are moved, and the builder's dummy loads are removed (C10, C11). Clock slew at typical fell from 161 ps to 51.6 ps, and the R6 gap from -0.333 to -0.062 ns at slow. The tree's targets are judged at global route before detailed routing (Clock trees run record).
 - Repair: rebuffer chains are removed after the global-route setup repair as well.
 
-Open items
-~~~~~~~~~~
+Open items of the first pre-release build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ==================================== ===================== ===================================================================
 item                                 figure                cause

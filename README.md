@@ -4,7 +4,7 @@ Pompano-RSZ is a multi-ROI crop-and-resize engine for an industrial smart-camera
 
 ![Routed layout](doc/layout.png)
 
-**Status: release 1.2 signed off (SIGNOFF PASS with `--release`), with three of the project's own checks open.** The fifth release 1.2 pre-release build is a clean `make signoff` of 295de16 in a fresh clone with an empty build folder (`runs/release.rst`). It lays out the RTL of 1c7eafb, which holds the repairs of 57d0f45 (handshake ports closed at a reset, the reload read in UPDATE and STATUS) and of 1c7eafb: a frame start no longer waits for the previous tensor's shortfall token (specification, sections Tensors and Lane control). It routed with no DRC and closed setup at +0.314 ns (slow) and hold at +0.038 ns (fast) after two repair passes. That build's own sign-off failed only on the views its checkout held (rebuilt). This commit holds the build's LEF and Liberty models, and `signoff run --record` of 1725bf8 on the same build gave **SIGNOFF PASS** (29 passed), with the bench of 1725bf8 (the bench of this commit runs the same passes from fewer calls). 1725bf8 differs from 295de16 only in the views, the bench, a Makefile comment and documents, none of which the layout reads. `signoff run --release` of 5f3cd9c, which holds these records, on the same build gave **SIGNOFF PASS** (30 passed, the record compared), so release 1.2 is 5f3cd9c with that layout.
+**Status: not signed off.** The sign-off command gives SIGNOFF PASS on the fifth release 1.2 pre-release build (`--record` and `--release`), but that build's own `make signoff` gave SIGNOFF FAIL (rebuilt) and exited with an error on `make views-check`, and three of the project's own checks are open in `signoff/pending`. The fifth release 1.2 pre-release build is a clean `make signoff` of 295de16 in a fresh clone with an empty build folder (`runs/release.rst`). It lays out the RTL of 1c7eafb, which holds the repairs of 57d0f45 (handshake ports closed at a reset, the reload read in UPDATE and STATUS) and of 1c7eafb: a frame start no longer waits for the previous tensor's shortfall token (specification, sections Tensors and Lane control). It routed with no DRC and closed setup at +0.314 ns (slow) and hold at +0.038 ns (fast) after two repair passes. That build's own sign-off failed only on the views its checkout held (rebuilt). This commit holds the build's LEF and Liberty models, and `signoff run --record` of 1725bf8 on the same build gave **SIGNOFF PASS** (29 passed), with the bench of 1725bf8 (the bench of this commit runs the same passes from fewer calls). 1725bf8 differs from 295de16 only in the views, the bench, a Makefile comment and documents, none of which the layout reads. `signoff run --release` of 5f3cd9c, which holds these records, on the same build gave **SIGNOFF PASS** (30 passed, the record compared), so release 1.2 is 5f3cd9c with that layout.
 
 Three of the project's own checks fail on this layout, each in `signoff/pending`:
 - `check_clocks.tcl`: one `clk_core` leaf net spans 154.2 um against 120.
@@ -64,7 +64,7 @@ Open items and their causes are in `signoff/pending`, `runs/release.rst` and `do
 
 ## Tools
 
-The build needs the machine's installed tools: Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT` with OpenROAD-flow-scripts' IHP platform files in `$FLOW_HOME`. Sign-off is the installed `signoff` command, which the project needs and does not contain. Only its verdict SIGNOFF PASS counts as signed off.
+The build needs the machine's installed tools: Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT` with OpenROAD-flow-scripts' IHP platform files in `$FLOW_HOME`. Sign-off is the installed `signoff` command, which the project needs and does not contain. The design is signed off when one `make signoff` run from a clean checkout gives SIGNOFF PASS and the project's own checks pass.
 
 ## Commands
 
