@@ -70,8 +70,7 @@
       "+test=cancel",
       "+test=bist",
       "+test=bist_overlap+bist_kept",
-      "+test=bist_boundary+bist_pair",
-      "+test=bist_front",
+      "+test=bist_boundary+bist_pair+bist_front",
       "+test=backpressure+axil"
     ]
   },

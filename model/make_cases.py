@@ -522,16 +522,19 @@ def pairgap():
 
 def frontgap():
     case = Case("frontgap", 0, "A frame right after a short line of a tensor that owes no byte, and a later frame "
-                "after idle cycles, for BIST around the first frame's start.")
-    configure_short_window(case)
+                "after idle cycles, for BIST around the first frame's start. The output row lies halfway between "
+                "lines 1 and 2, so a pixel whose row-buffer read BIST blocks has the wrong value.")
+    window = normalizer(replace(SHORT_WINDOW, rows=2, y_init=fixed(0.5)))
+    case.configure(0, window)
+    case.configure(1, replace(window, crop_x=18))
     case.frame(picture(6100, 200, 3))
     decisions = "S"
     flags = [0]
 
-    # line 1 of 40, 42 and 44 pixels, the next frame at once, and another 300 idle cycles later
+    # line 2 of 40, 42 and 44 pixels, the next frame at once, and another 300 idle cycles later
     for group, length in enumerate((40, 42, 44)):
-        lines = picture(6110 + group, 200, 2)
-        case.frame([lines[0], lines[1][:length]])
+        lines = picture(6110 + group, 200, 3)
+        case.frame([lines[0], lines[1], lines[2][:length]])
         case.frame(picture(6120 + group, 200, 3))
         case.idle(300)
         case.frame(picture(6130 + group, 200, 3))
@@ -540,6 +543,20 @@ def frontgap():
 
     for lane in range(model.LANES):
         case.expect(lane, decisions, flags)
+    return case
+
+
+def tagwrap():
+    case = Case("tagwrap", 0, "A column beyond the prescaled image in five frames back to back, so that tensors of "
+                "every tag end in a beyond marker.")
+    # the second output column lies beyond the 15 prescaled columns
+    beyond = replace(SHORT_WINDOW, x_init=fixed(13.0), x_step=fixed(2.0))
+    case.configure(0, beyond)
+    case.configure(1, replace(beyond, crop_x=18))
+    for index in range(5):
+        case.frame(picture(8030 + index, 200, 3))
+    for lane in range(model.LANES):
+        case.expect(lane, "S" * 5, [model.BEYOND] * 5)
     return case
 
 
@@ -673,7 +690,7 @@ def check_pair_mixtures():
         pair(f"pair mixture {choice}", setups).run()
 
 
-BUILDERS = (workload, backtoback, narrow, extremes, shortfall, skipgap, shortgap, dropgap, pairgap, frontgap, update, first, pair_a, pair_b, cancel)
+BUILDERS = (workload, backtoback, narrow, extremes, shortfall, skipgap, shortgap, dropgap, pairgap, frontgap, tagwrap, update, first, pair_a, pair_b, cancel)
 
 
 # Output

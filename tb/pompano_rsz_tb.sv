@@ -2397,9 +2397,11 @@ module pompano_rsz_tb;
   endtask
 
   // BIST sampled at the pins from 7 edges before to 5 edges after the last beat of a short line that
-  // ends frame A, for line 1 of 40, 42 and 44 pixels. Frame B follows A's last beat at once, and
+  // ends frame A, for line 2 of 40, 42 and 44 pixels. Frame B follows A's last beat at once, and
   // frame D 300 idle cycles after B. A may be cut and B cut or missing; D and every other frame
-  // must be exact, so no item of A or B is taken for a later tensor and no tensor is added.
+  // must be exact, so no item of A or B is taken for a later tensor and no tensor is added. The
+  // output row weighs lines 1 and 2 alike, so a pixel whose row-buffer read BIST blocked and that
+  // joins A shows as a wrong byte.
   task automatic run_bist_front();
     load_case(0, "frontgap");
     if (!one_tensor_per_frame(0) || frame_line.size() != 10) begin
@@ -2410,7 +2412,7 @@ module pompano_rsz_tb;
     for (int group = 0; group < 3; group++) begin
       for (int offset = -7; offset <= 5; offset++) begin
         bist_cancel_pass(longint'(frame_line[2 + 3 * group] - 1 + offset), 0, 0, 0, 1'b1,
-                         $sformatf("BIST %0d edges from the last beat of line 1 of %0d pixels", offset,
+                         $sformatf("BIST %0d edges from the last beat of line 2 of %0d pixels", offset,
                                    40 + 2 * group),
                          32'(1 << STATUS_SHORT_LINE), 1'b1, 1 + 3 * group);
       end
@@ -2767,6 +2769,7 @@ module pompano_rsz_tb;
         run_case("skipgap", 0);
         run_case("shortgap", 0);
         run_case("dropgap", 0);
+        run_case("tagwrap", 0);
         run_beyond_back_to_back();
       end
       "update": begin
