@@ -178,7 +178,10 @@ views:
 	test -f $(BUILD)/6_final.odb -a -f $(BUILD)/6_final.gds -a -f $(BUILD)/6_final_slow.spef -a -f $(BUILD)/6_final_fast.spef
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl -log $(LOGS)/views_$$corner.log > /dev/null || exit 1; \
-	  $(PYTHON_EXE) flow/views_derate.py --nominal $(BUILD)/objects/views_nominal_$$corner.lib \
+	  $(PYTHON_EXE) flow/views_arcs.py --nominal $(BUILD)/objects/views_nominal_$$corner.lib \
+	    --register $(BUILD)/objects/views_register_$$corner.lib --reset $(BUILD)/objects/views_reset_$$corner.lib \
+	    --ports $(BUILD)/objects/views_gated_$$corner.txt --output $(BUILD)/objects/views_arcs_$$corner.lib || exit 1; \
+	  $(PYTHON_EXE) flow/views_derate.py --nominal $(BUILD)/objects/views_arcs_$$corner.lib \
 	    --slacks $(BUILD)/objects/views_derate_$$corner.txt --output $(VIEWS)/pompano_rsz_$$corner.lib || exit 1; \
 	done
 	cp constraints/model_derate.sdc $(VIEWS)/pompano_rsz_derate.sdc
@@ -260,7 +263,11 @@ views-check:
 	! $(PYTHON_EXE) flow/views_compare.py model --liberty $(VIEWS)/pompano_rsz_slow.lib --derate $(MODEL_DERATE) \
 	  --block $(REPORTS)/views_ports_block_slow.rpt --model $(BUILD)/objects/views_without_derate_slow.rpt > $(LOGS)/views_without_derate_compare.log
 	tail -1 $(LOGS)/views_without_derate_compare.log
-	@echo "views-check: fails on a missing pin, on swapped corners, on the other corner's model, on the model without its derate step and on the model without the derate commands"
+	! $(PYTHON_EXE) flow/views_arcs.py --nominal $(BUILD)/objects/views_register_slow.lib \
+	  --register $(BUILD)/objects/views_nominal_slow.lib --reset $(BUILD)/objects/views_reset_slow.lib \
+	  --ports $(BUILD)/objects/views_gated_slow.txt --output $(BUILD)/objects/views_arcs_broken.lib > $(LOGS)/views_arcs_selftest.log
+	grep -m 1 "^FAIL" $(LOGS)/views_arcs_selftest.log
+	@echo "views-check: fails on a missing pin, on swapped corners, on the other corner's model, on the model without its derate step, on the model without the derate commands, and the arcs step on a first model that is not the latest"
 
 # Layout picture of the routed block
 .PHONY: picture

@@ -36,6 +36,79 @@ read_sdc $model_sdc
 set nominal $build/objects/views_nominal_$corner.lib
 write_timing_model -library_name pompano_rsz_$corner $nominal
 
+# One arc for each path into a handshake port
+# Each handshake port is its register gated by the synchronized reset, so two
+# paths reach it, and write_timing_model keeps only the later one. Each path is
+# written once more with the gate's other input disabled, and
+# flow/views_arcs.py gives such a port the earlier path's arc as well, under a
+# condition on the reset input, so that a timer keeps both arcs. An output with
+# more than one startpoint must come from such a gate, or the view is not
+# written.
+proc net_driver {net} {
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    error "net [get_full_name $net] has [llength $drivers] drivers"
+  }
+  return [lindex $drivers 0]
+}
+
+proc startpoint_names {pin} {
+  set names {}
+  foreach start [get_fanin -to $pin -startpoints_only -flat] {
+    lappend names [get_full_name $start]
+  }
+  return [lsort -unique $names]
+}
+
+set gated {}
+set reset_inputs {}
+set register_inputs {}
+foreach port [get_ports * -filter "direction == output"] {
+  set name [get_full_name $port]
+  if {[llength [startpoint_names $port]] < 2} continue
+  # Buffers between the port and the gate
+  set pin [net_driver [get_nets $name]]
+  while {[llength [set inputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"]]] == 1} {
+    set pin [net_driver [get_nets -of_objects $inputs]]
+  }
+  set gate [get_cells -of_objects $pin]
+  if {[llength $inputs] != 2} {
+    error "output $name has more than one startpoint behind [get_full_name $gate], which has [llength $inputs] inputs"
+  }
+  set sides {}
+  foreach input $inputs {
+    set starts [startpoint_names $input]
+    if {[llength $starts] != 1} {
+      error "output $name: [get_full_name $input] has startpoints $starts"
+    }
+    dict set sides [expr {[string match {u_*_reset.stage2_reg/CLK} [lindex $starts 0]] ? "reset" : "register"}] $input
+  }
+  if {[dict size $sides] != 2} {
+    error "output $name: the inputs of [get_full_name $gate] are not one synchronized reset and one register"
+  }
+  # The reset input of that synchronizer
+  set first [string map {stage2_reg/CLK stage1_reg/D} [lindex [startpoint_names [dict get $sides reset]] 0]]
+  set inputs [startpoint_names [get_pins $first]]
+  if {[llength $inputs] != 1 || ![llength [get_ports -quiet $inputs]]} {
+    error "output $name: the synchronizer's first stage $first has startpoints $inputs"
+  }
+  lappend gated "$name $inputs"
+  lappend reset_inputs [dict get $sides reset]
+  lappend register_inputs [dict get $sides register]
+}
+if {![llength $gated]} {
+  error "no output is gated by a synchronized reset"
+}
+set ports_file [open $build/objects/views_gated_$corner.txt w]
+puts $ports_file [join $gated \n]
+close $ports_file
+set_disable_timing $reset_inputs
+write_timing_model -library_name pompano_rsz_$corner $build/objects/views_register_$corner.lib
+unset_disable_timing $reset_inputs
+set_disable_timing $register_inputs
+write_timing_model -library_name pompano_rsz_$corner $build/objects/views_reset_$corner.lib
+unset_disable_timing $register_inputs
+
 # Port slacks with and without the derates
 # write_timing_model sets the SDC's derates aside, so its setup and hold arcs
 # are nominal. flow/views_derate.py shifts each of them by the slack that the
