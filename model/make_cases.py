@@ -126,6 +126,8 @@ class Case:
         self.write_cycle = 0
         self.checks = []
         self.result = None
+        # Frames that may start while the previous tensor owes padding (see the model's Lane)
+        self.padded_frames = ()
 
     @property
     def cycle(self):
@@ -196,7 +198,7 @@ class Case:
                     raise model.CaseError(f"{self.name}: write at cycle {cycle} is near the frame start at {start}")
         if self.cycle > CASE_CYCLES:
             raise model.CaseError(f"{self.name}: {self.cycle} stream cycles")
-        self.result = model.run(self.writes, self.stream, self.policy)
+        self.result = model.run(self.writes, self.stream, self.policy, self.padded_frames)
 
         codes = {"started": "S", "skipped": "k", "disabled": "-"}
         for lane, decisions, flags in self.checks:
@@ -560,6 +562,41 @@ def tagwrap():
     return case
 
 
+def slotgap():
+    case = Case("slotgap", 0, "A tensor that owes every byte, whose token goes to lane control's second slot behind the "
+                "previous tensor's and is still on its way when the next tensor starts.")
+    configure_short_window(case)
+    case.frame(picture(9000, 200, 3))
+    decisions = "S"
+    flags = [0]
+    padded = []
+
+    # Frame A: line 1 of 40 pixels, a short line after both output pixels, so A owes no byte and
+    # its token is on its way for 20 cycles. Frame B follows at once: a line 0 of 8 or 12 pixels
+    # and a line 1 of 20 pixels, which ends B's window before its first output pixel (pixels 16 to
+    # 26) is complete, so B owes all 6 bytes. B's token is loaded while A's is on its way. Line 2
+    # brings B to 32 to 35 beats, so frame N starts as soon as the 32-beat rule lets it, while B's
+    # token is still on its way. B's token reaches the packer long before N's first pixel, which
+    # comes with N's line 1, so B's one padding word is queued first: N starts while B owes
+    # padding, and the model is told so (padded_frames). Frame D follows 300 idle cycles later.
+    for group, (first, last) in enumerate(((8, 36), (8, 38), (12, 36), (12, 40))):
+        lines = picture(9010 + group, 200, 2)
+        case.frame([lines[0], lines[1][:40]])
+        lines = picture(9020 + group, 200, 3)
+        case.frame([lines[0][:first], lines[1][:20], lines[2][:last]])
+        padded.append(len(case.frame_starts))
+        case.frame(picture(9030 + group, 200, 3))
+        case.idle(300)
+        case.frame(picture(9040 + group, 200, 3))
+        decisions += "SSSS"
+        flags += [model.SHORT_LINE, model.SHORT_LINE, 0, 0]
+    case.padded_frames = tuple(padded)
+
+    for lane in range(model.LANES):
+        case.expect(lane, decisions, flags)
+    return case
+
+
 def update():
     case = Case("update", 1, "Staging writes without update, updates between frames and the 32-beat rule.")
     base = Setup(hratio=4, vratio=2, crop_x=4, crop_y=2, columns=24, rows=6, out_w=16, out_h=5,
@@ -690,7 +727,7 @@ def check_pair_mixtures():
         pair(f"pair mixture {choice}", setups).run()
 
 
-BUILDERS = (workload, backtoback, narrow, extremes, shortfall, skipgap, shortgap, dropgap, pairgap, frontgap, tagwrap, update, first, pair_a, pair_b, cancel)
+BUILDERS = (workload, backtoback, narrow, extremes, shortfall, skipgap, shortgap, dropgap, pairgap, frontgap, tagwrap, slotgap, update, first, pair_a, pair_b, cancel)
 
 
 # Output

@@ -2770,6 +2770,7 @@ module pompano_rsz_tb;
         run_case("shortgap", 0);
         run_case("dropgap", 0);
         run_case("tagwrap", 0);
+        run_case("slotgap", 0);
         run_beyond_back_to_back();
       end
       "update": begin
