@@ -68,7 +68,7 @@
       "+test=resets",
       "+test=overflow",
       "+test=cancel",
-      "+test=bist",
+      "+test=bist+bist_slot",
       "+test=bist_overlap+bist_kept",
       "+test=bist_boundary+bist_pair+bist_front",
       "+test=backpressure+axil"

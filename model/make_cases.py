@@ -572,14 +572,14 @@ def slotgap():
     padded = []
 
     # Frame A: line 1 of 40 pixels, a short line after both output pixels, so A owes no byte and
-    # its token is on its way for 20 cycles. Frame B follows at once: a line 0 of 8 or 12 pixels
+    # its token is on its way for 20 cycles. Frame B follows at once: a line 0 of 8 to 14 pixels
     # and a line 1 of 20 pixels, which ends B's window before its first output pixel (pixels 16 to
     # 26) is complete, so B owes all 6 bytes. B's token is loaded while A's is on its way. Line 2
-    # brings B to 32 to 35 beats, so frame N starts as soon as the 32-beat rule lets it, while B's
-    # token is still on its way. B's token reaches the packer long before N's first pixel, which
+    # brings B to 32 to 36 beats, so frame N starts as soon as the 32-beat rule lets it, in the
+    # last two groups up to 5 cycles before B's token leaves. B's token reaches the packer long before N's first pixel, which
     # comes with N's line 1, so B's one padding word is queued first: N starts while B owes
     # padding, and the model is told so (padded_frames). Frame D follows 300 idle cycles later.
-    for group, (first, last) in enumerate(((8, 36), (8, 38), (12, 36), (12, 40))):
+    for group, (first, last) in enumerate(((8, 36), (8, 38), (12, 36), (12, 40), (14, 30), (14, 32))):
         lines = picture(9010 + group, 200, 2)
         case.frame([lines[0], lines[1][:40]])
         lines = picture(9020 + group, 200, 3)

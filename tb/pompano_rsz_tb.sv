@@ -2419,6 +2419,27 @@ module pompano_rsz_tb;
     end
   endtask
 
+  // BIST twice at the start of frame N of case slotgap, for 1 edge, low for 1 and then for a march,
+  // sampled at the pins from 2 edges before N's first beat to that beat. The first BIST start
+  // loads N's token while frame B's token, which B needs for all its bytes, is still on its way in
+  // the second slot; the second start finds N's token on its way and must load none. N must be
+  // cut, and every other frame exact.
+  task automatic run_bist_slot();
+    load_case(0, "slotgap");
+    if (!one_tensor_per_frame(0) || frame_line.size() != 25) begin
+      error("case slotgap must give one tensor per frame in every lane, over 25 frames");
+      return;
+    end
+    zero_tail_bytes = 1'b1;
+    for (int group = 0; group < 6; group++) begin
+      for (int offset = -2; offset <= 0; offset++) begin
+        bist_cancel_pass(longint'(frame_line[3 + 4 * group] + offset), 1, 1, 0, 1'b0,
+                         $sformatf("BIST twice, %0d edges from frame N's start in group %0d of slotgap", offset, group),
+                         32'(1 << STATUS_SHORT_LINE), 1'b0, 3 + 4 * group);
+      end
+    end
+  endtask
+
   // Random DMA ready on every case made for it
   task automatic run_backpressure();
     string names [$];
@@ -2816,6 +2837,10 @@ module pompano_rsz_tb;
       "bist_front": begin
         watchdog_edges += 200_000;
         run_bist_front();
+      end
+      "bist_slot": begin
+        watchdog_edges += 200_000;
+        run_bist_slot();
       end
       "backpressure": begin
         watchdog_edges += 120_000;
