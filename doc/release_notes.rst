@@ -76,6 +76,14 @@ Changes after the fourth pre-release build
 - Interface document, section Status: ``busy`` stays high until the tensor's last word has left the lane FIFO, as the block does.
 - Flow (295de16): the Makefile's OpenROAD runs and the repair passes' extractions use 8 threads (``THREADS``); the stage scripts that source ``flow/common.tcl``, among them the tree, routing and repair passes, and the view scripts keep 4.
 
+Changes after the fifth pre-release build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- RTL (23d4ebf): every pixel, beyond marker and shortfall token carries its tensor's 2-bit tag, the count of tensor starts modulo 4, in place of one parity bit. The packer keeps the tags of the tensor in hand and of the newest tensor seen; an item of the tensor in hand is applied to it, an item of the tensor after the newest starts or cancels that tensor, and every other item is dropped. With one bit, a BIST session around a frame start could let a pixel of the previous tensor arrive after the next tensor's BIST token and be taken for a third tensor, which then lost the next tensor of that parity or added a tensor (specification, section Lane control).
+- Bench: run ``bist_front`` (case frontgap, BIST from 7 edges before to 5 after the last beat of a short line, for line 2 of 40, 42 and 44 pixels), which fails with 26 errors on the RTL of 1c7eafb; cases tagwrap and slotgap in the shortfall run, and run ``bist_slot`` on slotgap (testbench notes).
+- Hand-off models (d8fb332): each handshake port gets its register path's clock-to-output arc as well as the later path's, under a condition on its reset input, so the models' earliest change equals the block's (integration notes, section Timing views).
+- Flow (f93df4e): every OpenROAD script pins 8 threads, as the Makefile's ``THREADS``; the fifth build's tree, routing and repair stages ran at 4.
+
 Release 1.1
 -----------
 
