@@ -4,9 +4,9 @@ Pompano-RSZ release notes
 Release 1.2
 -----------
 
-Release 1.2 was first built by the flow of commit d95647e with the RTL of commit d1dda9e (``runs/release.rst``). Its fifth pre-release build, a clean ``make signoff`` of 295de16 with the RTL of 1c7eafb, took 4 h 40 min; its LEF and Liberty models are the committed views, and ``signoff run --record`` of 1725bf8, which holds them, on that build gave SIGNOFF PASS. ``signoff run --release`` of 5f3cd9c on the same build gave SIGNOFF PASS (30 checks passed, the recorded figures compared), so release 1.2 is 5f3cd9c with the layout of that build.
+Release 1.2 was first built by the flow of commit d95647e with the RTL of commit d1dda9e (``runs/release.rst``). Its sixth pre-release build, a clean ``make signoff`` of d8fb332 with the RTL of 23d4ebf, took 3 h 24 min and gave SIGNOFF FAIL on its own checkout (27 checks passed; rebuilt failed on the fifth build's views in that checkout, and mutants at 80% against 85% with the bench of d8fb332). Its LEF and Liberty models are the committed views, and ``signoff run --record`` of 70da866, which holds them and a bench that catches those mutants, on that build gave SIGNOFF PASS (29 checks passed). The fifth pre-release build (295de16, RTL of 1c7eafb) had SIGNOFF PASS from ``signoff run --release`` of 5f3cd9c; its BIST fault and its models' early clock-to-output are repaired in the sixth.
 
-The sign-off command passes on that layout. Three of the project's own checks fail there and are in ``signoff/pending``: the models' early clock-to-output of the seven handshake outputs (up to 1.51 ns later than the block's at slow; integration notes, section Timing views), one clock leaf net of 154.2 um against the tree's own target of 120 um, and 93 routed detours against 20. The sections below give each build's open items as they stood. Release 1.1's own verdict was SIGNOFF FAIL: one register-bus setup path 0.023 ns short, clock slew at typical of 161 ps on 9 pins, and the release 1.0 views left in its checkout.
+Release 1.2 is not signed off as the requirements define it, since no single ``make signoff`` run has passed. One of the project's own checks fails on the sixth build and is in ``signoff/pending``: 99 routed detours against 20, none of them on a path within 0.5 ns of setup slack. The sections below give each build's open items as they stood. Release 1.1's own verdict was SIGNOFF FAIL: one register-bus setup path 0.023 ns short, clock slew at typical of 161 ps on 9 pins, and the release 1.0 views left in its checkout.
 
 Changes from 1.1
 ~~~~~~~~~~~~~~~~

@@ -430,3 +430,12 @@ Each row is one run of the flow that decided something. CI (``.ci/run`` on a cle
      - 0
      - 0
      - 71,840 placed cells, 71%; its own sign-off failed on its checkout's views only; SIGNOFF PASS of 1725bf8, and with ``--release`` of 5f3cd9c, on this layout
+   * - sixth pre-release build (``release.rst``)
+     - d8fb332
+     - detailed route, two repair passes, fill, GDS, sign-off
+     - +0.534
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 71,755 placed cells, 71%; its own sign-off failed on its checkout's views and on mutants with d8fb332's bench; SIGNOFF PASS of 70da866 on this layout

@@ -4,49 +4,47 @@ Pompano-RSZ is a multi-ROI crop-and-resize engine for an industrial smart-camera
 
 ![Routed layout](doc/layout.png)
 
-**Status: not signed off.** The sign-off command gives SIGNOFF PASS on the fifth release 1.2 pre-release build (`--record` and `--release`), but that build's own `make signoff` gave SIGNOFF FAIL (rebuilt) and exited with an error on `make views-check`, and three of the project's own checks are open in `signoff/pending`. The fifth release 1.2 pre-release build is a clean `make signoff` of 295de16 in a fresh clone with an empty build folder (`runs/release.rst`). It lays out the RTL of 1c7eafb, which holds the repairs of 57d0f45 (handshake ports closed at a reset, the reload read in UPDATE and STATUS) and of 1c7eafb: a frame start no longer waits for the previous tensor's shortfall token (specification, sections Tensors and Lane control). It routed with no DRC and closed setup at +0.314 ns (slow) and hold at +0.038 ns (fast) after two repair passes. That build's own sign-off failed only on the views its checkout held (rebuilt). This commit holds the build's LEF and Liberty models, and `signoff run --record` of 1725bf8 on the same build gave **SIGNOFF PASS** (29 passed), with the bench of 1725bf8 (the bench of this commit runs the same passes from fewer calls). 1725bf8 differs from 295de16 only in the views, the bench, a Makefile comment and documents, none of which the layout reads. `signoff run --release` of 5f3cd9c, which holds these records, on the same build gave **SIGNOFF PASS** (30 passed, the record compared), so release 1.2 is 5f3cd9c with that layout.
+**Status: not signed off.** The sixth release 1.2 pre-release build is a clean `make signoff` of d8fb332 in a fresh clone with an empty build folder (`runs/release.rst`). It lays out the RTL of 23d4ebf, whose pixels and shortfall tokens carry a 2-bit tensor tag, so that a BIST session around a frame start no longer loses or adds a tensor (specification, section Lane control), with hand-off models that give the handshake ports the block's early clock-to-output (integration notes, section Timing views). It routed with no DRC and closed setup at +0.534 ns (slow) and hold at +0.050 ns (fast) after two repair passes. That build's own `make signoff` gave SIGNOFF FAIL (27 passed; rebuilt, because its checkout held the fifth build's views, and mutants, 80% against 85% with the bench of d8fb332) and exited with an error. 70da866 holds the build's LEF and Liberty models and the bench that catches those survivors, and `signoff run --record` of 70da866 on the same build gave **SIGNOFF PASS** (29 passed). 70da866 differs from d8fb332 only in the views, the bench and documents, none of which the layout reads. By the requirements' definition the design is not signed off: no single `make signoff` run has passed, and one of the project's own checks fails.
 
-Three of the project's own checks fail on this layout, each in `signoff/pending`:
-- `check_clocks.tcl`: one `clk_core` leaf net spans 154.2 um against 120.
-- `check_detours.tcl`: 93 detour nets against 20, one of them on a path with 0.342 ns of slack against 0.5.
-- `make views-check`: the models' early clock-to-output of the seven handshake outputs is up to 1.51 ns later than the block's (integration notes, section Timing views).
+One of the project's own checks fails on this layout, in `signoff/pending`:
+- `check_detours.tcl`: 99 detour nets against 20, none of them on a path within 0.5 ns of setup slack.
 
-The figures below come from the fifth build. No ECO script or metal patch of an earlier layout is in the tree. Release 1.1 (`doc/release_notes.rst`) was SIGNOFF FAIL with a register-bus setup miss, clock slew at typical and stale views.
+`check_clocks.tcl` and `make views-check`, open on the fifth build, pass on this one. The figures below come from the sixth build. No ECO script or metal patch of an earlier layout is in the tree. Release 1.1 (`doc/release_notes.rst`) was SIGNOFF FAIL with a register-bus setup miss, clock slew at typical and stale views.
 
 ## Targets and results
 
-Figures are from the fifth release 1.2 pre-release build (295de16) and its sign-off runs (`runs/release.rst`): the build's own, and `signoff run --record` of 1725bf8 on the same layout, unless the row names another run.
+Figures are from the sixth release 1.2 pre-release build (d8fb332) and its sign-off runs (`runs/release.rst`): the build's own, and `signoff run --record` of 70da866 on the same layout, unless the row names another run.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, setup at slow (1.08 V, 125 C) | 7.5 ns, slack at least 0 | +0.314 ns; +1.914 ns typical, +2.384 ns fast | sign-off slack |
-| hold at fast (1.32 V, -40 C) and every corner | slack at least 0 | +0.038 ns at fast, +0.062 ns slow, +0.063 ns typical | sign-off slack |
+| core clock, setup at slow (1.08 V, 125 C) | 7.5 ns, slack at least 0 | +0.534 ns; +1.730 ns typical, +2.379 ns fast | sign-off slack |
+| hold at fast (1.32 V, -40 C) and every corner | slack at least 0 | +0.050 ns at fast, +0.120 ns slow, +0.071 ns typical | sign-off slack |
 | fabric clock | 15 ns | met | sign-off slack |
-| scan shift | 40 ns, both modes timed | met (+20.379 ns setup at slow) | sign-off slack |
+| scan shift | 40 ns, both modes timed | met (+19.363 ns setup at slow) | sign-off slack |
 | uncertainty, OCV | 0.23 / 0.05 ns, 5% derates | in the constraints, sdc check passes | sign-off sdc |
 | port budgets | ISP 3.4, DMA 3.8, AXI4-Lite 6.0, BIST 3.0 ns | in the constraints at the mean clock arrival, met | sign-off slack |
-| port-register skew | 0.5 ns | 0.316 ns clk_core, 0.236 ns clk_fabric at slow | sign-off clocks |
-| clock slew at typical | 150 ps | 62.3 ps | sign-off clocks |
-| slew, capacitance, fanout | kit limits, fanout 8 | met (worst 293.5 fF against 300) | sign-off electrical |
-| clk_fabric balance (R6) | within 0.3 ns | -0.098 ns slow, -0.025 ns fast | `check_clocks.tcl` |
-| SRAM clock lead (R5) | 0.8 to 1.1 ns at slow | 0.841 to 1.004 ns | `check_clocks.tcl` |
-| clock tree targets | register skew 0.6 ns, leaf span 120 um, tree pins 300 ps (specification, Clock trees) | skew 0.570 ns clk_core at slow, tree pins 271.5 ps, **one leaf net of 154.2 um** (open) | `check_clocks.tcl` |
+| port-register skew | 0.5 ns | 0.311 ns clk_core, 0.133 ns clk_fabric at slow | sign-off clocks |
+| clock slew at typical | 150 ps | 63.1 ps | sign-off clocks |
+| slew, capacitance, fanout | kit limits, fanout 8 | met (worst 268.7 fF against 300) | sign-off electrical |
+| clk_fabric balance (R6) | within 0.3 ns | -0.062 ns slow, -0.005 ns fast | `check_clocks.tcl` |
+| SRAM clock lead (R5) | 0.8 to 1.1 ns at slow | 0.954 to 1.015 ns | `check_clocks.tcl` |
+| clock tree targets | register skew 0.6 ns, leaf span 120 um, tree pins 300 ps (specification, Clock trees) | skew 0.492 ns clk_core at slow, tree pins 261.8 ps, leaf nets at most 95.6 um | `check_clocks.tcl` |
 | outline | frozen 2019.90 x 1009.95 um (goal 2,039,000 to 2,041,000 um2) | 2,039,998 um2, 2:1, long edge north | sign-off goals, floorplan check |
-| placed cells | about 31,000 planned; the synthesized netlist within 93,000 | 54,830 synthesized cells, 71,840 placed; 71% of the core | sign-off size |
+| placed cells | about 31,000 planned; the synthesized netlist within 93,000 | 54,877 synthesized cells, 71,755 placed; 71% of the core | sign-off size |
 | routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | no net above Metal5, no TopMetal2 shape | sign-off routing, `check_gds_layers.py` |
-| static IR drop | 3% per rail | 0.205% | sign-off ir |
+| static IR drop | 3% per rail | 0.228% VDD, 0.174% VSS | sign-off ir |
 | slice placement | within 8 um after routing | 1,330 registers, worst 4.98 um | `slice_report.py` |
 | throughput | 2 pixels a cycle | 2.0 | sign-off goals (bench workload) |
-| power | (recorded) | 38.6 mW on the workload, typical corner, 22.5 mW of it in the clock network | sign-off power |
-| bench, coverage, mutants | pass, 90%, 85% and 70% | 16 of 16 items; lines 100%, branches 99.2%; 86.7% and 95% (1725bf8's bench) | sign-off bench, coverage, mutants |
+| power | (recorded) | 38.4 mW on the workload, typical corner, 22.2 mW of it in the clock network | sign-off power |
+| bench, coverage, mutants | pass, 90%, 85% and 70% | 16 of 16 items; lines 100%, branches 99.2%; 86.7% and 95% (70da866's bench; 80% and 90% with d8fb332's, in the build's own run) | sign-off bench, coverage, mutants |
 | gate-level simulation | every run, synthesized and final | pass | sign-off gatesim |
 | equivalence | final to synthesized, and to the RTL | pass | sign-off equiv and rtl |
 | clock-domain crossings | each reset enters a two-flop synchronizer; the settings, status and clear transfers between `clk_core` and `clk_fabric` are levels on related clocks with no synchronizer, timed as synchronous | pass, because the two clocks are declared as one source | sign-off crossings |
 | DRC and LVS | kit decks, no waiver | DRC clean (862 rules), LVS clean | sign-off drc and lvs |
-| routed detours | at most 20 nets over twice their half-perimeter plus 150 um, none within 0.5 ns | **93 nets**, one on a path at +0.342 ns (open) | `check_detours.tcl` |
-| scan | every chain shifts | 8 chains (1,110 to 1,111 and 639 to 640 flops) | `make scan-shift` |
+| routed detours | at most 20 nets over twice their half-perimeter plus 150 um, none within 0.5 ns | **99 nets**, none on a path within 0.5 ns (open) | `check_detours.tcl` |
+| scan | every chain shifts | 8 chains (1,117 to 1,118 and 639 to 640 flops) | `make scan-shift` |
 | reset | no control output unknown after reset | pass | `make xprop` |
-| hand-off views | read back by their consumers | sign-off rebuilt passes; **`make views-check` fails** on the early clock-to-output of 7 handshake outputs (up to 1.51 ns at slow, 0.59 ns at fast, against 5 ps); every other port within 5 ps (open) | `make views-check`, sign-off rebuilt |
+| hand-off views | read back by their consumers | sign-off rebuilt passes (70da866); `make views-check` passes, every port within 0.5 ps of the block at both corners, against 5 ps | `make views-check`, sign-off rebuilt |
 
 Open items and their causes are in `signoff/pending`, `runs/release.rst` and `doc/release_notes.rst`. The timing figures rest on the kit's Liberty models of the SRAMs at each corner.
 
