@@ -114,4 +114,4 @@ The SRAM BIST ports are synchronous to ``clk_core`` and work with every lane dis
 Open items
 ----------
 
-The sign-off command passes on the sixth pre-release layout (``signoff run --record`` of 70da866, SIGNOFF PASS). One of the project's own checks fails there, in ``signoff/pending``: 99 routed detours against 20, none of them on a path within 0.5 ns of setup slack. It changes nothing that the chip sees; port-register skew (0.311 ns) and clock slew (63.1 ps) meet their limits.
+The sign-off command passes on the sixth pre-release layout (``signoff run --record`` of 70da866 and ``signoff run --release`` of 5953fbe, both SIGNOFF PASS). One of the project's own checks fails there, in ``signoff/pending``: 99 routed detours against 20, none of them on a path within 0.5 ns of setup slack. It changes nothing that the chip sees; port-register skew (0.311 ns) and clock slew (63.1 ps) meet their limits.

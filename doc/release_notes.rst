@@ -4,7 +4,7 @@ Pompano-RSZ release notes
 Release 1.2
 -----------
 
-Release 1.2 was first built by the flow of commit d95647e with the RTL of commit d1dda9e (``runs/release.rst``). Its sixth pre-release build, a clean ``make signoff`` of d8fb332 with the RTL of 23d4ebf, took 3 h 24 min and gave SIGNOFF FAIL on its own checkout (27 checks passed; rebuilt failed on the fifth build's views in that checkout, and mutants at 80% against 85% with the bench of d8fb332). Its LEF and Liberty models are the committed views, and ``signoff run --record`` of 70da866, which holds them and a bench that catches those mutants, on that build gave SIGNOFF PASS (29 checks passed). The fifth pre-release build (295de16, RTL of 1c7eafb) had SIGNOFF PASS from ``signoff run --release`` of 5f3cd9c; its BIST fault and its models' early clock-to-output are repaired in the sixth.
+Release 1.2 was first built by the flow of commit d95647e with the RTL of commit d1dda9e (``runs/release.rst``). Its sixth pre-release build, a clean ``make signoff`` of d8fb332 with the RTL of 23d4ebf, took 3 h 24 min and gave SIGNOFF FAIL on its own checkout (27 checks passed; rebuilt failed on the fifth build's views in that checkout, and mutants at 80% against 85% with the bench of d8fb332). Its LEF and Liberty models are the committed views, and ``signoff run --record`` of 70da866, which holds them and a bench that catches those mutants, on that build gave SIGNOFF PASS (29 checks passed). ``signoff run --release`` of 5953fbe, which adds that run's record, on the same build gave SIGNOFF PASS (30 checks passed, the recorded figures compared). The fifth pre-release build (295de16, RTL of 1c7eafb) had SIGNOFF PASS from ``signoff run --release`` of 5f3cd9c; its BIST fault and its models' early clock-to-output are repaired in the sixth.
 
 Release 1.2 is not signed off as the requirements define it, since no single ``make signoff`` run has passed. One of the project's own checks fails on the sixth build and is in ``signoff/pending``: 99 routed detours against 20, none of them on a path within 0.5 ns of setup slack. The sections below give each build's open items as they stood. Release 1.1's own verdict was SIGNOFF FAIL: one register-bus setup path 0.023 ns short, clock slew at typical of 161 ps on 9 pins, and the release 1.0 views left in its checkout.
 
