@@ -105,7 +105,7 @@ Every pixel and shortfall carries its tensor's tag, the count of tensor starts m
 
 At a frame start, if an update is pending (request differs from acknowledge, or the reload flag is set) and the previous tensor started at least 32 beats earlier, the pending bank is copied into the front and applied back settings and the acknowledge is set equal to the request. The copy takes place whether the frame then starts a tensor or is skipped. The register file reads the same condition, the reload flag included, as the pending level of UPDATE and STATUS, so the flag resets through its D input like the other registers that the fabric domain reads.
 
-Shortfalls that lane control detects (short frame, short line, beyond rows) travel to the packer as a token through a delay line one cycle longer than the longest path from the lane beat to the packer. Every pixel that was complete before the shortfall therefore reaches the packer first. Whether the tensor owes any byte is known only at the packer, which turns the tensor to padding when its token arrives before the tensor has queued its last word. A frame start does not wait for the token. The next tensor starts, and if the previous one still owes padding when the next tensor's first pixel or shortfall reaches the packer, the next tensor is cancelled (see Tensors). Two tokens can therefore be on their way, the previous tensor's and the latest tensor's, each with its tensor's tag, and they reach the packer in that order. The packer keeps the tag of the tensor in hand and of the newest tensor it has seen. An item of the tensor in hand is applied to it. An item whose tag follows the newest one belongs to the next tensor: its first pixel or shortfall starts that tensor, or cancels it while a tensor is in hand. Every other item is dropped, whether its tensor has been closed (its last word queued, or cancelled) or is an earlier one. The order in which the items of two tensors reach the packer therefore decides nothing: a pixel whose row-buffer read BIST blocked may arrive after the next tensor's BIST token, and it is still dropped as an item of its own tensor. By the 32-beat rule of Tensors, every pixel and token of a tensor has left lane control before the tensor after next starts, so the items at the packer belong to at most two tensors that follow each other, and four tags tell them apart. Lane control drops the previous tensor's token once the packer has closed that tensor.
+Shortfalls that lane control detects (short frame, short line, beyond rows) travel to the packer as a token through a delay line one cycle longer than the longest path from the lane beat to the packer. Every pixel that was complete before the shortfall therefore reaches the packer first. Whether the tensor owes any byte is known only at the packer, which turns the tensor to padding when its token arrives before the tensor has queued its last word. A frame start does not wait for the token. The next tensor starts, and if the previous one still owes padding when the next tensor's first pixel or shortfall reaches the packer, the next tensor is cancelled (see Tensors). Two tokens can therefore be on their way, the previous tensor's and the latest tensor's, each with its tensor's tag, and they reach the packer in that order. The packer keeps the tag of the tensor in hand and of the newest tensor it has seen. An item of the tensor in hand is applied to it. An item whose tag follows the newest one belongs to the next tensor: its first pixel or shortfall starts that tensor, or cancels it while a tensor is in hand. Every other item is dropped, whether its tensor has been closed (its last word queued, or cancelled) or is an earlier one. The order in which the items of two tensors reach the packer therefore decides nothing: a pixel whose row-buffer read BIST blocked may arrive after the next tensor's BIST token, and it is still dropped as an item of its own tensor. A tensor starts only after the previous tensor's input has ended, and at least 32 beats after the previous tensor started (Tensors), while every item reaches the packer within 20 cycles of the end of its tensor's input. So every pixel and token of a tensor has reached the packer before the tensor after next starts, the items at the packer belong to at most two tensors that follow each other, and four tags tell them apart. Lane control drops the previous tensor's token once the packer has closed that tensor.
 
 The BIST token takes a shorter path, because pixels whose SRAM access BIST blocked would otherwise reach the packer ahead of it with stale read data. It is loaded on the first edge at which BIST blocks an SRAM access and leaves 10 cycles later, which is the path from a row-buffer read to the packer. It therefore reaches the packer in the same cycle as the pixel of the first blocked read, and the packer applies a token ahead of a pixel of the same cycle. A read slot reaches the packer through 11 register stages (3 in the row buffer up to ``row_valid``, 2 in each interpolator and 4 in the normalizer), and the token's load edge counts as the first. The delay is derived from these counts in ``rsz_pkg``, and each unit asserts its own count in simulation, so a stage added or removed without a new count stops the bench. Lane control raises this token when BIST reaches the lane while a tensor is in it, and when a tensor starts during BIST. A tensor is in the lane while its front end is active, while a token is pending, or while any unit holds part of it (prescaler, accumulator, row buffer, either interpolator, normalizer, packer or lane FIFO). A token on its way that would leave later than the BIST token, the previous tensor's or the latest tensor's, is moved to the BIST token's time, and one that leaves sooner is kept, so a second BIST start cannot hold back the first one's token. BIST loads a token for the latest tensor only where that tensor has none on its way. Tokens of both tensors that leave in the same cycle reach the packer together, and the packer applies the previous tensor's first. ``bist_overlap`` is set in every cycle of BIST in which a tensor is in the lane.
 
