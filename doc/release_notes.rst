@@ -84,6 +84,12 @@ Changes after the fifth pre-release build
 - Hand-off models (d8fb332): each handshake port gets its register path's clock-to-output arc as well as the later path's, under a condition on its reset input, so the models' earliest change equals the block's (integration notes, section Timing views).
 - Flow (f93df4e): every OpenROAD script pins 8 threads, as the Makefile's ``THREADS``; the fifth build's tree, routing and repair stages ran at 4.
 
+Changes after the sixth pre-release build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Repair passes: a net over the fanout limit of 8 only because of its antenna diodes is set dont_touch during the electrical repair, which counts a diode as a load and split such a net behind a new buffer sized on the placement estimate of an already routed net. Sign-off sets diodes aside, as the passes' own count already did. In a clean build of 7f9f335 such a net was ``place19459``, a ``sg13g2_buf_1`` that drives eight of lane 0's reset pins, ``take_stored_reg`` among them, and a diode from the global route's antenna repair (``runs/diode_fanout.rst``).
+- The last repair pass runs up to two settling rounds while violations remain on its own extraction: the driver of each slew or capacitance violator takes the next drive strength, setup is repaired by sizing and pin swaps only, and hold last, all on the extracted parasitics; the changed nets are routed again and extracted. A round that does not reduce the violations ends the rounds, and the database with the fewest is kept (``runs/eco_stage.rst``).
+
 Release 1.1
 -----------
 

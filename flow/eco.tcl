@@ -11,4 +11,4 @@ source flow/eco_common.tcl
 # had repaired to 0.05, a gap of 17 ps. Slew and capacitance: 10% on the nets
 # that the pass builds, whose routed length is not yet known.
 eco_pass [dict create pass 1 last 0 prefix eco output $build/5_3_eco.odb \
-  slew_cap_margin 10 setup_margin 0.15 hold_margin 0.05 targeted 0]
+  slew_cap_margin 10 setup_margin 0.15 hold_margin 0.05 targeted 0 settle_rounds 0]

@@ -8,4 +8,4 @@ source flow/eco_common.tcl
 # layout lost 0.33 ns once its changed nets were routed again; the measured
 # gap to sign-off (0.137 ns) now sets both.
 eco_pass [dict create pass 2 last 1 prefix eco2 output $build/5_4_eco.odb \
-  slew_cap_margin 10 setup_margin 0.15 hold_margin 0.05 targeted 1]
+  slew_cap_margin 10 setup_margin 0.15 hold_margin 0.05 targeted 1 settle_rounds 2]

@@ -65,7 +65,7 @@ proc fanout_without_diodes {pin_name} {
 # that a change of the report format cannot read as clean.
 proc limit_violators {report} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
-  set found {slew {} capacitance {} fanout {}}
+  set found {slew {} capacitance {} fanout {} diode_fanout {}}
   set check ""
   set source [open $report]
   foreach line [split [read $source] \n] {
@@ -78,6 +78,7 @@ proc limit_violators {report} {
       }
       if {$check eq "fanout" && [get_ports -quiet [lindex $line 0]] eq ""
           && [fanout_without_diodes [lindex $line 0]] <= [lindex $line 1]} {
+        dict lappend found diode_fanout [lindex $line 0]
         continue
       }
       dict lappend found $check [lrange $line 0 2]
@@ -115,7 +116,8 @@ proc figures {report} {
     hold [endpoint_slacks min fast -1e-6] \
     slew [dict get $limits slew] \
     capacitance [dict get $limits capacitance] \
-    fanout [dict get $limits fanout]]
+    fanout [dict get $limits fanout] \
+    diode_fanout [dict get $limits diode_fanout]]
 }
 
 # Violation counts
@@ -572,6 +574,72 @@ proc buffer_violator_nets {figures} {
   return $count
 }
 
+# Nets whose fanout is over the limit only with their antenna diodes, set
+# dont_touch for the electrical repair; returns them
+proc held_diode_nets {figures} {
+  set held {}
+  foreach pin [lsort -unique [dict get $figures diode_fanout]] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    if {[llength $net] != 1} {
+      utl::error FLW 868 "Fanout violator $pin has no single net."
+    }
+    set_dont_touch $net
+    lappend held $net
+  }
+  utl::info FLW 869 "[llength $held] nets over the fanout limit only with their antenna diodes are held out of the electrical repair."
+  return $held
+}
+
+# Settling round
+# The repair sizes the cells that it adds or changes on the placement estimate
+# of their nets, which can read a routed net several times low, so a net that
+# the pass changed can miss once it is routed. A settling round runs on the
+# extraction of the routed pass, where every net has its extracted
+# parasitics: the driver of each slew or capacitance violator takes the next
+# drive strength (a buffer on the wire where there is none), setup is repaired
+# by sizing and pin swaps only, which add no net, and hold is repaired last.
+# The changed cells are legalized and their nets routed again. It returns the
+# counts of changed cells and rerouted nets and the router's figures.
+proc settle_round {prefix round spef_name setup_margin hold_margin figures} {
+  set block [ord::get_db_block]
+  set masters [cell_masters $block]
+  set pins_before [net_pins $block]
+  global_route -start_incremental
+  set upsized 0
+  set seen {}
+  foreach kind {slew capacitance} {
+    foreach item [dict get $figures $kind] {
+      lassign [pin_driver [lindex $item 0]] driver net
+      if {$driver eq "NULL" || [$net getSigType] eq "CLOCK" || [$driver getInst] in $seen} {
+        continue
+      }
+      lappend seen [$driver getInst]
+      set stronger [stronger_master [[[$driver getInst] getMaster] getName]]
+      if {$stronger ne "" && [[ord::get_db] findMaster $stronger] ne "NULL"} {
+        replace_cell [[$driver getInst] getName] $stronger
+        incr upsized
+      }
+    }
+  }
+  # After replace_cell the next repair command stops with EST-0104: every net
+  # is estimated again and the extraction read over the estimate.
+  estimate_parasitics -placement
+  read_corner_spefs $spef_name
+  read_sdc constraints/func.sdc
+  set buffered [buffer_violator_nets [figures $::build/reports/${prefix}_electrical_settle${round}_repair.rpt]]
+  repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap"
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+  lassign [changed_cells $block $masters] added resized removed moving
+  utl::info FLW 867 "Settling round $round: drivers of [llength $seen] limit violators, $upsized upsized;\
+    $buffered buffers on violator nets; $added cells added, $resized resized and $removed removed in all."
+  legalize_changed $block $moving
+  set rerouted [destroy_changed_wires $block $pins_before]
+  lassign [route_changed ${prefix}_settle$round] rounds antennas drvs
+  return [list $added $resized $removed $rerouted $rounds $antennas $drvs]
+}
+
 # One repair pass
 # ECO_PASS_LIMIT (default 2) caps the passes. A pass above it fails on any
 # violation in its input.
@@ -645,7 +713,20 @@ proc eco_pass {params} {
   # the new nets, whose routed length is not yet known, and bring the SRAM BIST
   # data pins under their typical-corner limit of 0.476 ns, a corner this flow
   # does not load. Clock nets are left to the tree stage.
+  # Nets over the fanout limit only by their antenna diodes are held out of
+  # it. The tool counts a diode as a load and splits such a net behind a new
+  # buffer, which it sizes on the placement estimate of a net that is already
+  # routed. In a clean build of 7f9f335, place19459 (sg13g2_buf_1) drove eight
+  # of lane 0's reset pins and a diode from the global route's antenna repair,
+  # a fanout of 9 to the tool, and the first pass put fanout28666
+  # (sg13g2_buf_1) behind it, which drove the eight pins at 0.20 pF in 1.16 ns
+  # and took a diode of its own. Sign-off sets diodes aside, and so does this
+  # flow's count.
+  set held [held_diode_nets [figures $build/reports/${prefix}_electrical_design.rpt]]
   repair_design -slew_margin $slew_cap_margin -cap_margin $slew_cap_margin
+  foreach net $held {
+    unset_dont_touch $net
+  }
   if {$targeted} {
     set buffered [buffer_violator_nets [figures $build/reports/${prefix}_electrical_repair.rpt]]
   }
@@ -691,8 +772,46 @@ proc eco_pass {params} {
   if {$targeted} {
     lappend notes "registers upsized by rule $upsized, buffers on violator nets $buffered"
   }
-  lappend notes "router violations $drvs" "antenna rounds $rounds, nets still over $antennas" \
-    "run time [expr {([clock seconds] - $start) / 60}] min"
+  lappend notes "router violations $drvs" "antenna rounds $rounds, nets still over $antennas"
+
+  # Settling rounds
+  # Up to settle_rounds rounds (flow/eco2.tcl) run while violations remain. A
+  # round that leaves no fewer violations than the database before it ends
+  # the rounds, and the database with the fewest is kept as the pass's
+  # output; its figures are the pass's.
+  set kept $unchecked
+  set kept_round 0
+  set spef_name $name
+  for {set round 1} {$round <= $settle_rounds && [violation_count $after] > 0} {incr round} {
+    lassign [settle_round $prefix $round $spef_name $setup_margin $hold_margin $after] \
+      added resized removed rerouted rounds antennas drvs
+    set round_db [file rootname $output]_settle${round}_unchecked.odb
+    write_db $round_db
+    set spef_name ${name}_settle$round
+    extract_corners $round_db $spef_name
+    read_sdc constraints/func.sdc
+    set settled [figures $build/reports/${prefix}_electrical_settle$round.rpt]
+    timing_reports $prefix _settle$round
+    lappend notes [format "settling round %d: cells added %d, resized %d, removed %d, nets rerouted %d,\
+      router violations %d, antenna rounds %d, nets still over %d; violations %d before, %d after, setup WNS %.3f ns,\
+      hold WNS %.3f ns" $round $added $resized $removed $rerouted $drvs $rounds $antennas \
+      [violation_count $after] [violation_count $settled] [dict get $settled setup_wns] [dict get $settled hold_wns]]
+    if {[violation_count $settled] >= [violation_count $after]} {
+      lappend notes "settling round $round did not reduce the violations; the database before it is kept"
+      break
+    }
+    set after $settled
+    set kept $round_db
+    set kept_round $round
+  }
+  if {$kept_round > 0} {
+    file copy -force $build/reports/${prefix}_setup_settle$kept_round.rpt $build/reports/${prefix}_setup.rpt
+    file copy -force $build/reports/${prefix}_hold_settle$kept_round.rpt $build/reports/${prefix}_hold.rpt
+    file copy -force $build/reports/${prefix}_electrical_settle$kept_round.rpt $build/reports/${prefix}_electrical.rpt
+    lappend notes "kept the database of settling round $kept_round"
+    set predicted {}
+  }
+  lappend notes "run time [expr {([clock seconds] - $start) / 60}] min"
   # Convergence
   # A pass must leave fewer violations than it found. One that does not stops
   # the stage and keeps its database under the unchecked name. What the last
@@ -710,6 +829,6 @@ proc eco_pass {params} {
     lappend notes "REMAINING after the last pass: $count_after, listed in ${prefix}_remaining.rpt"
   }
   write_summary $build/reports/$prefix.rpt $before $after $notes
-  file rename -force $unchecked $output
+  file rename -force $kept $output
   utl::info FLW 863 "Pass $pass converged: $count_before violations before, $count_after after."
 }

@@ -439,3 +439,12 @@ Each row is one run of the flow that decided something. CI (``.ci/run`` on a cle
      - 0
      - 0
      - 71,755 placed cells, 71%; its own sign-off failed on its checkout's views and on mutants with d8fb332's bench; SIGNOFF PASS of 70da866 on this layout
+   * - clean build of 7f9f335, and the new repair passes on its route (``diode_fanout.rst``)
+     - 7f9f335
+     - two repair passes, fill, GDS; sign-off stopped in DRC
+     - +0.139
+     - 0.000
+     - +0.050
+     - 0
+     - 2 shorts
+     - Metal4 shorts to VDD at lane 0's column-sum SRAM edge; a reset net's diode split by the old first pass

@@ -103,3 +103,11 @@ What failed or was not run
 * At 90% the register rule upsized 28 registers, where the hand pass upsized 14. Legalization moved one changed cell by 200.2 um, the same figure that the hand pass logged.
 * ``rsz::repair_net_cmd`` is marked in the resizer's source as a debugging entry. It is not documented and may change with the tool.
 * Sign-off, ``final.tcl`` (its input is fixed to ``5_4_eco.odb``), a netlist comparison of the edited database and the typical corner were not run.
+
+Antenna diodes and settling rounds
+----------------------------------
+
+Two changes followed a second pass that did not converge in clean builds of 7f9f335: a recovery miss on reset pins behind a new ``sg13g2_buf_1`` on a reset net (``diode_fanout.rst``).
+
+* The electrical repair of each pass holds out the nets that are over the fanout limit only with their antenna diodes (``held_diode_nets``, ``FLW-0869``). The passes' own count already set diodes aside, as sign-off does, but ``repair_design`` counts a diode as a load, and split such a net behind a buffer that it sized on the placement estimate of a routed net. The nets are set dont_touch for ``repair_design`` only.
+* The last pass (``settle_rounds 2`` in ``flow/eco2.tcl``, 0 in ``flow/eco.tcl``) runs settling rounds while its own extraction shows violations (``settle_round``, ``FLW-0867``). A round works on the extraction of the routed pass, where no net is estimated: the driver of each slew or capacitance violator takes the next drive strength, a violator whose driver has no stronger variant gets the single-net repair as in the targeted pass, setup is repaired with ``-sequence "sizeup,swap"``, which adds no net, and hold last. The changed cells are legalized, their nets routed again with the antenna rounds, and the result extracted and counted. A round that leaves no fewer violations than the database before it ends the rounds; the database with the fewest violations becomes the stage output, and its figures and reports are the pass's. The summary gives one line a round.

@@ -6,6 +6,8 @@ Pompano-RSZ is a multi-ROI crop-and-resize engine for an industrial smart-camera
 
 **Status: not signed off.** The sixth release 1.2 pre-release build is a clean `make signoff` of d8fb332 in a fresh clone with an empty build folder (`runs/release.rst`). It lays out the RTL of 23d4ebf, whose pixels and shortfall tokens carry a 2-bit tensor tag, so that a BIST session around a frame start no longer loses or adds a tensor (specification, section Lane control), with hand-off models that give the handshake ports the block's early clock-to-output (integration notes, section Timing views). It routed with no DRC and closed setup at +0.534 ns (slow) and hold at +0.050 ns (fast) after two repair passes. That build's own `make signoff` gave SIGNOFF FAIL (27 passed; rebuilt, because its checkout held the fifth build's views, and mutants, 80% against 85% with the bench of d8fb332) and exited with an error. 70da866 holds the build's LEF and Liberty models and the bench that catches those survivors, and `signoff run --record` of 70da866 on the same build gave **SIGNOFF PASS** (29 passed), and `signoff run --release` of 5953fbe, which adds that run's `runs/signoff.csv`, gave **SIGNOFF PASS** (30 passed, the record compared). 70da866 differs from d8fb332 only in the views, the bench and documents, none of which the layout reads. By the requirements' definition the design is not signed off: no single `make signoff` run has passed, and one of the project's own checks fails.
 
+A clean `make signoff` of 7f9f335 on a second machine gave the sixth build's placement and tree figures but routed with 2 Metal4 shorts to VDD at the top edge of lane 0's column-sum SRAM, which the repair passes kept; it was stopped in sign-off (`runs/diode_fanout.rst`). That build also showed the first repair pass splitting a reset net that only its antenna diode put over the fanout limit, behind a new `sg13g2_buf_1`; the passes now hold such nets out of the electrical repair, and the last pass runs settling rounds on its own extraction (`runs/eco_stage.rst`). The new passes converged on that build's route; fill, views and sign-off of their result were not run. Layouts are not the same from build to build and machine to machine at the pinned 8 threads.
+
 One of the project's own checks fails on this layout, in `signoff/pending`:
 - `check_detours.tcl`: 99 detour nets against 20, none of them on a path within 0.5 ns of setup slack.
 
